@@ -24,9 +24,14 @@ if {[info exists read_lef_views] && $read_lef_views} {
 
 # LIBERTY
 # Setup is judged at SS and hold at FF. The SRAMs have one typical view, which
-# serves both corners under the derate in the constraints.
-define_corners ss ff
-foreach {corner suffix} {ss SS ff FF} {
+# serves both corners under the derate in the constraints. A script that
+# measures one corner sets corners to it before sourcing this file.
+if {![info exists corners]} {
+  set corners {ss ff}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set suffix [string toupper $corner]
   foreach threshold $thresholds {
     set vt ${threshold}VT
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz

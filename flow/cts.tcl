@@ -1,0 +1,181 @@
+source flow/setup.tcl
+read_db $build/stitch.odb
+read_constraints constraints/func.sdc
+
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The tree is routed on M4 to M7. The platform's clock wire estimate is
+# 51 ohm/um, far above M5's 19, and would build a tree twice as deep.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder puts macro clock pins on a tree of their own, which arrives
+# well before the registers. They are taken off their nets here and joined to
+# the register tree once it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin_name {clk rclk wclk} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} continue
+    lappend macro_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off the tree: [llength $macro_clock_pins]"
+
+# TREE
+# The root buffer stands at the centre of the registers, which is the centre
+# of the lists, and repair of the clock nets buffers the trunk from the
+# southwest clock pins to it.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_enable -balance_levels
+repair_clock_nets
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each memory gets a leaf buffer of its own beside its clock pin, driven from
+# the net that feeds the nearest leaf buffer below the net the pin came from.
+# The memory then sits at the depth of the registers, and a gated memory clock
+# would stay behind its gate.
+proc leaf_nets {net} {
+  set leaves {}
+  set drives_sink 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]] && [[$inst findITerm A] getNet] eq $net} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend leaves {*}[leaf_nets $output]
+      }
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      set drives_sink 1
+    }
+  }
+  if {$drives_sink} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+set memory_pins {}
+foreach entry $macro_clock_pins {
+  lassign $entry iterm net
+  dict lappend memory_pins [[$iterm getInst] getName] $entry
+}
+dict for {name entries} $memory_pins {
+  set inst [$block findInst $name]
+  lassign [lindex $entries 0] iterm net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance inf
+  foreach leaf [leaf_nets $net] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [$driver getInst]
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf below [$net getName] for $name"
+  }
+  set leaf_buffer [odb::dbInst_create $block [$best getMaster] ${name}_clock_buffer]
+  set leaf_net [odb::dbNet_create $block ${name}_clock]
+  $leaf_net setSigType CLOCK
+  [$leaf_buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$leaf_buffer findITerm Y] connect $leaf_net
+  foreach entry $entries {
+    [lindex $entry 0] connect $leaf_net
+  }
+  set inward [expr {[$inst getOrient] eq "MY" ? 2 * $dbu : -2 * $dbu}]
+  $leaf_buffer setLocation [expr {int($pin_x + $inward)}] [expr {int($pin_y)}]
+  $leaf_buffer setPlacementStatus PLACED
+  puts [format "%s: leaf buffer fed beside %s, %.1f um away" $name [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean clock arrival, so the constraints are
+# read again once the tree is built.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set_cmd_units -time ns -capacitance fF
+set unrepaired $reports/cts_timing_unrepaired.txt
+report_worst_slack -max > $unrepaired
+report_tns -max >> $unrepaired
+report_worst_slack -min >> $unrepaired
+report_tns -min >> $unrepaired
+report_clock_skew >> $unrepaired
+report_checks -path_delay max -corner ss -group_path_count 10 -format end >> $unrepaired
+set_cmd_units -time ps -capacitance fF
+
+# REPAIR
+# Setup first, then hold at both corners. Scan enable is free during the hold
+# repair so that the shift paths between neighbouring flops are repaired too.
+# The hold delay cells are allowed for that repair only.
+repair_design
+repair_timing -setup -repair_tns 0 -max_iterations 30
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+set_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set_cmd_units -time ns -capacitance fF
+set timing $reports/cts_timing.txt
+report_worst_slack -max > $timing
+report_tns -max >> $timing
+report_worst_slack -min >> $timing
+report_tns -min >> $timing
+report_clock_skew >> $timing
+report_checks -path_delay max -corner ss -group_path_count 20 -format end >> $timing
+report_checks -path_delay min -corner ff -group_path_count 20 -format end >> $timing
+report_checks -path_delay max -corner ss -group_path_count 3 -fields {fanout cap slew} -digits 3 >> $timing
+
+# The trunk is the chain of buffers from each clock pin to its root buffer.
+set trunk [open $reports/cts_trunk.txt w]
+foreach port {clk axi_clk} {
+  set net [[$block findBTerm $port] getNet]
+  puts $trunk "$port"
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lassign [$inst getLocation] x y
+    puts $trunk [format "  %-40s %-24s %7.1f %7.1f" [$inst getName] [[$inst getMaster] getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set net [[$inst findITerm Y] getNet]
+  }
+  puts $trunk "  then [$net getName] with [llength [$net getITerms]] pins"
+}
+close $trunk
+puts [exec cat $reports/cts_trunk.txt]
+
+write_db $build/cts.odb
