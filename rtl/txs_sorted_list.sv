@@ -121,8 +121,8 @@ module txs_sorted_list
   assign requested = requested_prefix[LEVELS];
 
   // SHIFT SELECTS
-  // Position i takes entry i+1 past the leaving entry and entry i-1 past the insertion. Entries
-  // that keep their value are not clocked, so the next value needs only three sources.
+  // Position i takes entry i+1 past the leaving entry and entry i-1 past the insertion, and
+  // otherwise keeps its own entry.
   logic [FLOWS-1:0] kept_ahead;    // ahead, once the leaving entry has closed its gap
   logic [FLOWS-1:0] previous_ahead; // the position before this one stays ahead
   logic [FLOWS-1:0] valid_before;
@@ -131,7 +131,10 @@ module txs_sorted_list
   logic [FLOWS-1:0] take_previous;
   logic [FLOWS-1:0] take_following;
   logic [FLOWS-1:0] take_insert;
-  logic [FLOWS-1:0] load;
+  logic [FLOWS-1:0] load_previous;
+  logic [FLOWS-1:0] load_following;
+  logic [FLOWS-1:0] keep;
+  logic             changing;      // some entry may change in this cycle
 
   assign kept_ahead = (leaving & {1'b0, ahead[FLOWS-1:1]}) | (~leaving & ahead);
   assign previous_ahead = {kept_ahead[FLOWS-2:0], 1'b1};
@@ -141,20 +144,26 @@ module txs_sorted_list
   assign take_following = holding & leaving;
   assign take_insert = inserting & previous_ahead;
   assign take_previous = inserting & ~previous_ahead & ~leaving_before;
-  assign load = {FLOWS{srst}} | (take_following & valid) | (take_previous & valid_before) | take_insert;
+  assign load_previous = take_previous & valid_before;
+  assign load_following = take_following & valid;
+  assign keep = ~({FLOWS{srst}} | load_following | load_previous | take_insert);
+  assign changing = srst | insert_valid | leaving[FLOWS-1];
 
   // ENTRY REGISTERS
   // Odd positions hold their entry inverted. The flops have only an inverted output, and with
   // alternating polarity each neighbour reaches the shift mux without an inverter.
+  // An entry's own load decision comes as late as its data, too late for a clock gate, whose
+  // clock arrives ahead of its registers. The gates therefore open on any change to the list,
+  // and an entry that does not move takes its own value through the shift mux.
   for (genvar i = 0; i < FLOWS; i++) begin : g_entry
     logic   entry_clock;
     entry_t stored;
 
-    assign entry_next[i] = ({ENTRY_W{take_insert[i]}} & insert_entry) | ({ENTRY_W{take_previous[i]}} & padded[i]) | ({ENTRY_W{take_following[i]}} & padded[i+2]);
+    assign entry_next[i] = ({ENTRY_W{take_insert[i]}} & insert_entry) | ({ENTRY_W{load_previous[i]}} & padded[i]) | ({ENTRY_W{load_following[i]}} & padded[i+2]) | ({ENTRY_W{keep[i]}} & padded[i+1]);
 
     txs_clock_gate u_clock_gate (
       .clk     (clk),
-      .enable  (load[i]),
+      .enable  (changing),
       .scan_en (scan_en),
       .gclk    (entry_clock)
     );
