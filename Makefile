@@ -21,7 +21,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS_ARGS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) RTL_DIR=$(abspath $(RTL_DIR)) \
             NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all flow synth floorplan scan pdn place early check-floorplan congestion clean-flow
+.PHONY: all flow synth floorplan scan pdn place stitch cts route finish gds early check-floorplan congestion clean-flow
 
 all: flow
 flow: place
@@ -69,6 +69,41 @@ pdn: scan
 place: pdn
 	$(call stage,place,$(BUILD)/place.odb,$(BUILD)/pdn.odb $(SETUP) flow/place.tcl constraints/func.sdc,$(THREADS),\
 	  $(STAGE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl)
+
+stitch: place
+	$(call stage,stitch,$(BUILD)/stitch.odb,$(BUILD)/place.odb $(SETUP) flow/scan_stitch.tcl constraints/func.sdc,$(THREADS),\
+	  $(STAGE_ENV) $(OPENROAD) flow/scan_stitch.tcl)
+
+cts: stitch
+	$(call stage,cts,$(BUILD)/cts.odb,$(BUILD)/stitch.odb $(SETUP) flow/cts.tcl constraints/func.sdc,$(THREADS),\
+	  $(STAGE_ENV) $(OPENROAD) flow/cts.tcl)
+
+route: cts
+	$(call stage,route,$(BUILD)/route.odb,$(BUILD)/cts.odb $(SETUP) flow/route.tcl constraints/func.sdc,$(THREADS),\
+	  $(STAGE_ENV) $(OPENROAD) flow/route.tcl)
+
+finish: route
+	$(call stage,finish,$(BUILD)/final.odb,$(BUILD)/route.odb $(SETUP) flow/finish.tcl,$(THREADS),\
+	  $(STAGE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)
+
+# GDS
+# The kit ships no layout of the three SRAMs, so each stays an empty cell, as
+# the platform's GDS_ALLOW_EMPTY lets its fake memories do.
+PYTHON_EXE ?= python3
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_THRESHOLDS = L R SL
+GDS_MEMORIES = fakeram7_256x32 fakeregfile_64x64 fakeram7_64x21
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,$(GDS_THRESHOLDS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(foreach memory,$(GDS_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+GDS_LIBRARIES = $(foreach vt,$(GDS_THRESHOLDS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeram7_256x32|fakeregfile_64x64|fakeram7_64x21
+
+gds: finish
+	$(call stage,gds,$(BUILD)/final.gds,$(BUILD)/final.def flow/stream_gds.py,$(GDS_ALLOW_EMPTY),\
+	  $(PYTHON_EXE) flow/stream_gds.py --def $(BUILD)/final.def --top $(DESIGN) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_LIBRARIES) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(BUILD)/final.gds)
 
 # CHECKS
 early: place

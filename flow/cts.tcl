@@ -33,10 +33,12 @@ puts "SRAM clock pins taken off the tree: [llength $macro_clock_pins]"
 # TREE
 # The root buffer stands at the centre of the registers, which is the centre
 # of the lists, and repair of the clock nets buffers the trunk from the
-# southwest clock pins to it.
+# southwest clock pins to it. Leaf clusters of up to 40 registers within
+# 60 um keep the trees below the clock gates one level shallower than the
+# default clusters do.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -sink_clustering_enable -balance_levels
+  -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 60
 repair_clock_nets
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
@@ -90,7 +92,7 @@ dict for {name entries} $memory_pins {
   if {$best eq ""} {
     error "no register leaf below [$net getName] for $name"
   }
-  set leaf_buffer [odb::dbInst_create $block [$best getMaster] ${name}_clock_buffer]
+  set leaf_buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] ${name}_clock_buffer]
   set leaf_net [odb::dbNet_create $block ${name}_clock]
   $leaf_net setSigType CLOCK
   [$leaf_buffer findITerm A] connect [[$best findITerm A] getNet]
