@@ -153,3 +153,66 @@ four-state:
 	  $(RTL_FILES) sim/*.sv tb/four_state_tb.sv 2> $(BUILD)/four_state/compile.log || { cat $(BUILD)/four_state/compile.log; exit 1; }
 	vvp -n $(BUILD)/four_state/four_state.vvp | tee $(BUILD)/four_state/run.log
 	grep -q '^FOUR-STATE PASS$$' $(BUILD)/four_state/run.log
+
+# SCAN FLUSH
+# Every chain of the final netlist is shifted in Icarus from an unknown state.
+# The self-test breaks two links in a copy and passes only when the flush
+# fails on exactly those two chains.
+.PHONY: scan-flush scan-flush-self-test
+scan-flush:
+	@mkdir -p $(BUILD)/logs
+	python3 scripts/scan_flush.py --flow-home $(FLOW_HOME) $(BUILD)/final.v $(BUILD)/reports/scan_chains.txt \
+	  $(BUILD)/scan_flush 2>&1 | tee $(BUILD)/logs/scan-flush-$$(date +%Y%m%d-%H%M%S).log
+
+scan-flush-self-test:
+	@mkdir -p $(BUILD)/logs
+	python3 scripts/scan_flush.py --flow-home $(FLOW_HOME) --self-test $(BUILD)/final.v $(BUILD)/reports/scan_chains.txt \
+	  $(BUILD)/scan_flush 2>&1 | tee $(BUILD)/logs/scan-flush-self-test-$$(date +%Y%m%d-%H%M%S).log
+
+# CLOCK TREE, SLVT SHARE AND UTILIZATION
+# The clock tree is measured at both corners, one corner a session, and both
+# reports are written before the target fails.
+CLOCK_TREE_DB ?= $(BUILD)/final.odb
+CLOCK_TREE_SPEF ?= $(BUILD)/route.spef
+.PHONY: clock-tree slvt-share utilization
+clock-tree:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@failed=0; \
+	for corner in ss ff; do \
+	  $(STAGE_ENV) CORNER=$$corner DB=$(CLOCK_TREE_DB) SPEF=$(CLOCK_TREE_SPEF) REPORT=$(BUILD)/reports/clock_tree_$$corner.txt \
+	    $(OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(BUILD)/logs/clock-tree-$$corner-$$(date +%Y%m%d-%H%M%S).log || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+SLVT_DB ?= $(BUILD)/final.odb
+slvt-share:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	DB=$(SLVT_DB) REPORT=$(BUILD)/reports/slvt_share.txt $(OPENROAD) scripts/slvt_share.tcl \
+	  2>&1 | tee $(BUILD)/logs/slvt-share-$$(date +%Y%m%d-%H%M%S).log
+
+UTILIZATION_DB ?= $(BUILD)/final.odb
+utilization:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	DB=$(UTILIZATION_DB) FLOORPLAN_DB=$(BUILD)/floorplan.odb REPORT=$(BUILD)/reports/utilization.txt \
+	  $(OPENROAD) scripts/utilization.tcl 2>&1 | tee $(BUILD)/logs/utilization-$$(date +%Y%m%d-%H%M%S).log
+
+# SIGN-OFF
+# The whole flow to GDS, the sign-off command on its results, and the
+# project's own scripts. Every step runs, and the summary line counts them.
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_ARGS ?=
+SIGNOFF_STEPS = signoff-run four-state scan-flush scan-flush-self-test clock-tree slvt-share utilization
+.PHONY: signoff signoff-run
+signoff: gds
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) BUILD=$(BUILD); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) \
+	  2>&1 | tee $(BUILD)/logs/signoff-$$(date +%Y%m%d-%H%M%S).log

@@ -3,10 +3,13 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
+[vars]
+build = "build/doorway_txs"
+
 [files]
-synth = "build/doorway_txs/synth.v"
-odb = "build/doorway_txs/final.odb"
-gds = "build/doorway_txs/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

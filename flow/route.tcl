@@ -1,0 +1,102 @@
+source flow/setup.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set_cmd_units -time ns
+
+# GLOBAL ROUTE
+# Without -allow_congestion, an overflow that the router cannot resolve stops
+# the stage, and the report shows where.
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+set timing $reports/route_timing_global.txt
+report_worst_slack -max > $timing
+report_tns -max >> $timing
+report_worst_slack -min >> $timing
+report_tns -min >> $timing
+
+# REPAIR
+# As in placement, scan_en is released while nets are buffered. It is also
+# released for the hold repair, so that the shift paths through SI and SE get
+# their hold buffers too. Setup is repaired in the functional mode only.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -repair_tns 0 -max_iterations 30
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.010
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+report_worst_slack -max >> $timing
+report_tns -max >> $timing
+report_worst_slack -min >> $timing
+report_tns -min >> $timing
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rule and its library has no
+# diode, so the check is expected to find nothing. It runs all the same, and
+# anything that it finds goes to the repair.
+set antenna_nets [check_antennas -report_file $reports/route_antennas_global.txt]
+if {$antenna_nets} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+}
+
+# DETAILED ROUTE
+# The router keeps to the layers set above. M1 carries the cell pins and the
+# followpins, and the technology LEF allows it only for landing on pins, so
+# signals start on M2.
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+set markers [[ord::get_db_block] findMarkerCategory DRC]
+set violations [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
+set antenna_nets [check_antennas -report_file $reports/route_antennas.txt]
+set report [open $reports/route_checks.txt w]
+puts $report "router violations    $violations"
+puts $report "antenna nets         $antenna_nets"
+puts $report "routed               [expr {[design_is_routed] ? "yes" : "no"}]"
+close $report
+puts [exec cat $reports/route_checks.txt]
+
+# The database is written before extraction, which drops the router's patches.
+write_db $build/route.odb
+if {$violations || $antenna_nets || ![design_is_routed]} {
+  error "routing is not clean; see $reports/route_checks.txt and $reports/route_drc.rpt"
+}
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/route.spef
+}
+
+# REPORTS
+set timing $reports/route_timing.txt
+report_worst_slack -max > $timing
+report_tns -max >> $timing
+report_worst_slack -min >> $timing
+report_tns -min >> $timing
+report_checks -path_delay max -corner ss -group_path_count 20 -format end >> $timing
+report_checks -path_delay min -corner ff -group_path_count 20 -format end >> $timing
+report_checks -path_delay max -corner ss -fields {fanout cap slew} -digits 3 >> $timing
+report_checks -path_delay min -corner ff -fields {fanout cap slew} -digits 3 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_design_area > $reports/route_area.txt
