@@ -24,18 +24,23 @@ report_tns -min >> $timing
 # REPAIR
 # As in placement, scan_en is released while nets are buffered. It is also
 # released for the hold repair, so that the shift paths through SI and SE get
-# their hold buffers too. Setup is repaired in the functional mode only.
+# their hold buffers too, and the hold delay cells are allowed for that repair
+# only. Setup is repaired in the functional mode. Extracted wires gave up to
+# 16% more slew and 20 ps less setup slack than the global route's estimate,
+# so both repairs keep that much in hand.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup -repair_tns 0 -max_iterations 30
+repair_timing -setup -setup_margin 0.020 -repair_tns 0 -max_iterations 30
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.010
+unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
+repair_timing -hold -hold_margin 0.010 -max_buffer_percent 20
+set_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
