@@ -111,8 +111,8 @@ early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb --out build/signoff-early -j $(THREADS) \
 	  2>&1 | tee $(BUILD)/logs/early-$$(date +%Y%m%d-%H%M%S).log
 
-check-floorplan: place
-	$(STAGE_ENV) FLOORPLAN_DB=$(BUILD)/floorplan.odb PLACE_DB=$(BUILD)/place.odb \
+check-floorplan: stitch
+	$(STAGE_ENV) FLOORPLAN_DB=$(BUILD)/floorplan.odb PLACE_DB=$(BUILD)/place.odb STITCH_DB=$(BUILD)/stitch.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check-floorplan-$$(date +%Y%m%d-%H%M%S).log
 
 congestion: place
