@@ -411,10 +411,22 @@ get a mux in front of D. There are 8 chains, stitched by location: 7 in the
 ``clk`` domain and 1 in the ``axi_clk`` domain, so no chain crosses a clock,
 and no chain ends on a synchronizer's first stage.
 
+The chains are stitched after placement. The ``clk`` flops are cut into seven
+horizontal stripes of equal count, and each chain runs west through the lower
+half of its stripe and back east through the upper half, in columns of 4 um,
+so that it starts and ends near the scan pins in the middle of the east edge.
+The ``axi_clk`` flops form chain 7 in the same way. At 48 flows the ``clk``
+chains hold 1,803 or 1,804 flops and chain 7 holds 96. The chains invert at
+every flop, because SDFH has only QN.
+
 Clock gates (``txs_clock_gate``, ICGx1, test enable tied to ``scan_en``) gate
 groups of list entries, lookahead entries, pipeline registers and counters.
 The enable of each gate includes its domain's synchronous reset, so gated
-flops see the reset.
+flops see the reset. A gate is clocked about 180 ps ahead of its registers,
+because each gate drives a subtree of its own, so an enable must come from
+registers through little logic. The finish list entries therefore open their
+gates on any change to the list, and an entry that does not move takes its
+own value through its shift mux.
 
 Floorplan and clocking
 ----------------------
@@ -447,6 +459,23 @@ the lists, then on a balanced tree. SRAM clock pins are taken off the tree
 before it is built and joined to the register tree after it. Insertion is at
 most 350 ps on ``clk`` and 420 ps on ``axi_clk``, with at most 80 ps of skew,
 SRAM clock pins included, at every corner.
+
+- The tree builder places the root buffer at the centre of the registers,
+  which is the centre of the lists, and the wire from the pin to it is
+  buffered as the trunk. Leaf clusters hold at most 40 registers within
+  60 um. The clock gates form a tree of their own, balanced against the
+  tree of the ungated registers, and each gate drives a subtree.
+- Each SRAM gets a leaf buffer beside its clock pin, fed from the net that
+  feeds the nearest register leaf buffer, so that it is clocked at the depth
+  of the registers.
+- ``axi_clk`` enters beside ``clk`` and its tree lies in the west band. The
+  two clocks are synchronous, so buffers at the root of ``axi_clk`` delay it
+  until its mean arrival at SS is within 10 ps of that of ``clk``. Otherwise
+  its tree, far shorter, would clock the register port about 180 ps early and
+  every path between the clocks would need hold buffers.
+- The constraints are read again once the tree is built, so that the port
+  budgets count from each clock's mean arrival, and timing is repaired after
+  that.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~

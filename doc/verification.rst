@@ -94,14 +94,36 @@ seen to fail once on a bad input.
 - ``scripts/check_floorplan.tcl`` failed on a copy of a placed database with
   queue bank 5 moved 3 um east: "FAIL: bank 5 at (207.606, 107.040) R0,
   planned (204.606, 107.040) R0", and a pin channel narrower than 5 um to
-  bank 6.
-
+  bank 6. Its chain section failed on a copy of the stitched database with
+  one SI of chain 7 moved to the QN of the flop after it: "FAIL: chain 7: 2
+  scan loads behind net _003468_ after 58 flops", with 37 flops on no chain.
 - ``make four-state`` runs a short Icarus simulation of the RTL with
   unknown data inputs and unknown reset pins before reset: every handshake
   output must be low while its reset pin is low, and every control output known
   after reset, with one descriptor delivered. With ``+skip_reset`` the pins
   stay unknown, and the check failed with "FOUR-STATE FAIL: 141 unknown
   samples, descriptor delivered 0".
+- ``make scan-flush`` shifts a pattern through every chain of the final
+  netlist in Icarus, from an unknown state, with the cells modelled from the
+  kit's Liberty files at run time. Each chain's output must equal its input
+  delayed by exactly the chain's length, true or inverted throughout, with no
+  unknown value. ``make scan-flush-self-test`` breaks two links in a copy of
+  the netlist (one SI moved to the SI net of the flop before it on chain 4,
+  one SI tied low on chain 7) and passes only when the flush fails on exactly
+  those two chains: "chain 4 clk: FAIL ... measured delay 1802 cycles" and
+  "chain 7 axi_clk: FAIL ... no constant delay matches".
+- ``make clock-tree`` measures the clock arrival at every register clock pin
+  and SRAM clock pin, one corner a session, and fails on an insertion delay
+  over 350 ps (``clk``) or 420 ps (``axi_clk``), a skew over 80 ps, or a sink
+  without an arrival. On the placed database, whose clocks are not built, it
+  failed at SS with an insertion of 10,772 ps on ``clk``.
+- ``make slvt-share`` fails when SLVT cells are more than 28% of the cells
+  (taps, fill and decaps left out). A copy of the placed database with every
+  fourth RVT cell swapped to SLVT failed at 30.32%.
+- ``make utilization`` gives standard cells and macros over the core area and
+  fails when the floorplan database is above 52%; later databases are
+  reported with their growth over it. A copy of the floorplan with the core
+  cut by 20 um failed at 59.98%.
 
 Known gaps
 ----------

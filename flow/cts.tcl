@@ -108,6 +108,38 @@ dict for {name entries} $memory_pins {
 }
 detailed_placement
 
+# CLOCK BALANCE
+# clk and axi_clk are synchronous, but the register port's tree is far
+# shorter than the core's. Buffers at the axi_clk root delay it until its
+# mean arrival at SS is within 10 ps of the core's.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set axi_pin [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+set balance 0
+while {[mean_clock_arrival axi_clk ss] < [mean_clock_arrival clk ss] - 10} {
+  if {$balance == 30} {
+    error "axi_clk is still early after 30 balance buffers"
+  }
+  set root_net [[$block findBTerm axi_clk] getNet]
+  set loads [$root_net getITerms]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] axi_clk_balance_$balance]
+  set net [odb::dbNet_create $block axi_clk_balance_$balance]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [$axi_pin xMin] [expr {[$axi_pin yMax] + 2 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  incr balance
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "axi_clk balance buffers %d, mean arrival at SS clk %.1f ps, axi_clk %.1f ps" $balance \
+  [mean_clock_arrival clk ss] [mean_clock_arrival axi_clk ss]]
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival, so the constraints are
 # read again once the tree is built.
