@@ -11,7 +11,11 @@ set_cmd_units -time ns
 # GLOBAL ROUTE
 # Without -allow_congestion, an overflow that the router cannot resolve stops
 # the stage, and the report shows where.
+# The router's first passes find most of their end-of-line and short
+# violations on M2, while M5 and M7 stay nearly empty, so M2 keeps half of its
+# tracks in hand.
 set_global_routing_layer_adjustment $signal_layers 0.25
+set_global_routing_layer_adjustment M2 0.5
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
