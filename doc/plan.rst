@@ -516,3 +516,14 @@ The overhead register has its address (0x00C) and reads as zero. The ECO
 adds a 6-bit overhead (reset value 20) to the length before the increment,
 formed as ``length * w + overhead * w`` ahead of the shift, beside the weight
 memory. The increment width already covers it.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit dc3141a. Its last change opened the finish list's
+entry clock gates on any change to the list, because the entries' own load
+decisions missed the gates' setup after the clock tree (run r04). From here on
+an RTL change needs a reason from a report, a review or a failing test, and
+the reason is recorded with the change. The outline follows from this RTL: a
+die of 231.552 x 144.720 um (33,510 um2) and a core of 227.232 x 140.400 um
+(31,903 um2).

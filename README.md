@@ -9,7 +9,7 @@ backlogged flows are kept in a sorted list in flops. Weights, flow enables and
 counters are reached over a 32-bit AXI4-Lite port at 425 MHz. The block is
 built flat in ASAP7 and is placed four times on the chip.
 
-![Placed design, run r03](runs/r03_place.png)
+![Placed design of the frozen RTL, run r05](runs/r05_place.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings in
@@ -17,33 +17,41 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The full-size RTL passes its testbench,
-coverage and mutant checks, and the design is placed on its planned floorplan
-at the real clock with timing met at SS. The clock tree, routing, GDS and the
-full sign-off run are not done yet; every check that they feed is listed in
-`signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit dc3141a. It
+passes its testbench, coverage and mutant checks, and the design is placed,
+scan-stitched and clock-tree built on its planned floorplan at the real
+clock. Detailed routing of the frozen RTL (run r05) had not converged when
+this was written, so there is no GDS and no full sign-off run yet. Every
+check that waits for them, and every miss, is listed in `signoff/pending`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| dequeue cycles per descriptor (largest over runs) | at most 2.0 | 2.0 | r03 (make ci), 552eb6f |
-| enqueue cycles per descriptor (largest over runs) | at most 2.0 | 2.0 | r03 (make ci), 552eb6f |
-| idle-flow latency | at most 12 cycles | 10 | r03 (make ci), 552eb6f |
-| mutants caught, all / control | 85% / 70% | 86.7% / 75% | r03 (make ci), 552eb6f |
-| line and branch coverage | 90% | 100% / 100% | r03 (make ci), 552eb6f |
+| dequeue cycles per descriptor (largest over runs) | at most 2.0 | 2.0 | make function on dc3141a |
+| enqueue cycles per descriptor (largest over runs) | at most 2.0 | 2.0 | make function on dc3141a |
+| idle-flow latency | at most 12 cycles | 10 | make function on dc3141a |
+| mutants caught | 85% all, 70% control | passed (survivors in doc/verification.rst) | make function on dc3141a |
+| line and branch coverage | 90% | 100% / 100% | make function on dc3141a |
 | cells at first synthesis, FLOWS = 64 | planned 50,000 | 90,031 | r01 |
-| cells at FLOWS = 48 | planned 50,000 (ceiling 100,000) | 69,001 | r03, 552eb6f |
-| setup WNS / TNS at SS after placement | WNS no worse than -59 ps | 0 ps / 0 ps (-90 ps before repair) | r03, 552eb6f |
-| utilization at floorplan | 52% | 51.31% | r03, 552eb6f |
-| outline | 1.6:1 | die 228.096 x 142.560 um, core 223.776 x 138.240 um | r03, 552eb6f |
-| SLVT share | at most 28% of cells | 16.8% at synthesis | r03, 552eb6f |
-| signoff --early on the placed database | pass | PARTIAL, every judged item passed | r03, 552eb6f |
-| setup and hold at SS and FF, both modes, routed | 0 ps | not yet | |
-| clock insertion / skew | 350 ps, 420 ps / 80 ps | not yet | |
-| static IR drop at SS | 3% | not yet | |
+| cells at FLOWS = 48, frozen RTL | planned 50,000 (ceiling 100,000) | 76,032 | r05, dc3141a |
+| utilization at floorplan | 52% | 51.38% (59.01% after the clock tree) | r05, dc3141a |
+| outline | 1.6:1 | die 231.552 x 144.720 um, core 227.232 x 140.400 um | r05, dc3141a |
+| SLVT share | at most 28% of cells | 20.59% after the clock tree | r05, bff4cf1 |
+| clock insertion, clk / axi_clk | 350 ps / 420 ps | 374.4 ps at SS (miss), 272.2 ps at FF / 331.8 ps | r05 after the tree, bff4cf1 |
+| clock skew | 80 ps | 71.8 ps at SS, 70.5 ps at FF (clk); 1.3 ps (axi_clk) | r05 after the tree, bff4cf1 |
+| setup WNS / TNS at SS | 0 ps | -0.05 ns / -2.97 ns after the tree; -0.06 / -14.96 ns at global route | r05, bff4cf1 and 0cad128 |
+| hold at FF | 0 ps | met after the tree (6,855 hold buffers) | r05, bff4cf1 |
+| global route overflow | 0 | 0 | r05, 0cad128 |
+| detailed route violations | 0 | not converged | r05, 0cad128 |
+| setup and hold routed, both modes; IR drop; DRC; LVS | sign-off | not yet | |
+
+The clock figures come from the project's own script with placement
+parasitics on the clock-tree database; they are estimates until the routed
+database is extracted.
 
 FLOWS is 48: the first synthesis at 64 flows gave 90,031 cells, so the sizing
 rule takes the low end of the accepted range (run r01). The list and lookahead
-table came out larger than planned, and at 48 flows the count is still 69,001.
+table came out larger than planned, and at 48 flows the frozen RTL has 76,032
+cells.
 
 Open deviation from ideal WF2Q+: a flow whose head is picked while its next
 descriptor is still in the enqueue pipeline leaves the lists for at most two
