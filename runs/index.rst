@@ -14,6 +14,7 @@ r05    0cad128     detailed route    -0.06      -14.96     +0.01   0         7,0
 Setup figures are at SS with 5% derates and the specified uncertainty, and
 hold at FF. r04's and r05's figures are the global route's estimate after its
 repair; r04's detailed route was stopped, and r05's DRC figure is the router's
-count after its second pass, with routing still running at landing. r01 used the working tree
+count after its second pass, with routing still running at landing, and its
+cell area is that after the clock tree. r01 used the working tree
 just before its commit; r02 used that of its commit without the expiry change
 in the flow state unit.
