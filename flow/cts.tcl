@@ -123,7 +123,7 @@ while {[mean_clock_arrival axi_clk ss] < [mean_clock_arrival clk ss] - 10} {
   set root_net [[$block findBTerm axi_clk] getNet]
   set loads [$root_net getITerms]
   set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] axi_clk_balance_$balance]
-  set net [odb::dbNet_create $block axi_clk_balance_$balance]
+  set net [odb::dbNet_create $block axi_clk_balanced_$balance]
   $net setSigType CLOCK
   foreach iterm $loads {
     $iterm connect $net

@@ -8,13 +8,13 @@ r01    6550ded     synthesis         n/a        n/a        n/a     n/a       n/a
 r02    28a91d9     placement         +0.01      0.00       n/a     n/a       n/a    9,838.7         r02_place_flows48.rst
 r03    552eb6f     placement         0.00       0.00       n/a     n/a       n/a    9,957.7         r03_place_ci.rst
 r04    80ed272     detailed route    -0.07      -2.78      +0.01   0         n/a    n/a             r04_first_tree.rst
-r05    0cad128     detailed route    -0.06      -14.96     +0.01   0         7,040  12,912.5        r05_frozen_rtl.rst
+r05    0cad128     GDS               -0.077     -13.4      -0.008  0         0      12,958.6        r05_frozen_rtl.rst
 =====  ==========  ================  =========  =========  ======  ========  =====  ==============  =============================
 
 Setup figures are at SS with 5% derates and the specified uncertainty, and
-hold at FF. r04's and r05's figures are the global route's estimate after its
-repair; r04's detailed route was stopped, and r05's DRC figure is the router's
-count after its second pass, with routing still running at landing, and its
-cell area is that after the clock tree. r01 used the working tree
+hold at FF. r04's figures are the global route's estimate after its repair;
+its detailed route was stopped. r05's are sign-off's extracted timing of the
+routed database, and its DRC figure is the router's count (the DRC deck was
+not run). r01 used the working tree
 just before its commit; r02 used that of its commit without the expiry change
 in the flow state unit.

@@ -9,7 +9,7 @@ backlogged flows are kept in a sorted list in flops. Weights, flow enables and
 counters are reached over a 32-bit AXI4-Lite port at 425 MHz. The block is
 built flat in ASAP7 and is placed four times on the chip.
 
-![Placed design of the frozen RTL, run r05](runs/r05_place.png)
+![Routed design of the frozen RTL, run r05](runs/r05_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings in
@@ -18,11 +18,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit dc3141a. It
-passes its testbench, coverage and mutant checks, and the design is placed,
-scan-stitched and clock-tree built on its planned floorplan at the real
-clock. Detailed routing of the frozen RTL (run r05) had not converged when
-this was written, so there is no GDS and no full sign-off run yet. Every
-check that waits for them, and every miss, is listed in `signoff/pending`.
+passes its testbench, coverage and mutant checks, and run r05 takes it through
+placement, scan stitching, the clock trees and routing to a GDS. Only the
+sign-off's layout and timing groups have run on it; gate-level simulation,
+equivalence, crossings, DRC and LVS have not. Every miss and every check not
+yet run is listed in `signoff/pending`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -32,21 +32,23 @@ check that waits for them, and every miss, is listed in `signoff/pending`.
 | mutants caught | 85% all, 70% control | passed (survivors in doc/verification.rst) | make function on dc3141a |
 | line and branch coverage | 90% | 100% / 100% | make function on dc3141a |
 | cells at first synthesis, FLOWS = 64 | planned 50,000 | 90,031 | r01 |
-| cells at FLOWS = 48, frozen RTL | planned 50,000 (ceiling 100,000) | 76,032 | r05, dc3141a |
-| utilization at floorplan | 52% | 51.38% (59.01% after the clock tree) | r05, dc3141a |
+| cells at FLOWS = 48, frozen RTL | planned 50,000 (ceiling 100,000) | 76,032 at synthesis, 85,879 routed | r05, dc3141a |
+| utilization | 52% at floorplan | 51.38% (59.15% routed) | r05 |
 | outline | 1.6:1 | die 231.552 x 144.720 um, core 227.232 x 140.400 um | r05, dc3141a |
-| SLVT share | at most 28% of cells | 20.59% after the clock tree | r05, bff4cf1 |
-| clock insertion, clk / axi_clk | 350 ps / 420 ps | 374.4 ps at SS (miss), 272.2 ps at FF / 331.8 ps | r05 after the tree, bff4cf1 |
-| clock skew | 80 ps | 71.8 ps at SS, 70.5 ps at FF (clk); 1.3 ps (axi_clk) | r05 after the tree, bff4cf1 |
-| setup WNS / TNS at SS | 0 ps | -0.05 ns / -2.97 ns after the tree; -0.06 / -14.96 ns at global route | r05, bff4cf1 and 0cad128 |
-| hold at FF | 0 ps | met after the tree (6,855 hold buffers) | r05, bff4cf1 |
-| global route overflow | 0 | 0 | r05, 0cad128 |
-| detailed route violations | 0 | not converged | r05, 0cad128 |
-| setup and hold routed, both modes; IR drop; DRC; LVS | sign-off | not yet | |
+| SLVT share | at most 28% of cells | 21.43% | r05 |
+| clock insertion, clk / axi_clk | 350 ps / 420 ps | 355.5 ps at SS (miss), 255.5 ps at FF / 293.4 ps | r05 routed |
+| clock skew | 80 ps | 71.0 ps at SS, 66.6 ps at FF (clk); 2.4 ps (axi_clk) | r05 routed |
+| setup at SS, func | 0 ps | -76.6 ps, 786 endpoints, TNS -13.4 ns | r05, sign-off timing |
+| hold at FF, func and shift | 0 ps | -7.8 ps on 4 endpoints | r05, sign-off timing |
+| global route overflow / router violations | 0 / 0 | 0 / 0 | r05 |
+| scan flush | every chain | failed on a netlist name clash; passed on a renamed copy | r05 |
+| IR drop, DRC, LVS, gate-level simulation, equivalence | sign-off | not yet | |
 
-The clock figures come from the project's own script with placement
-parasitics on the clock-tree database; they are estimates until the routed
-database is extracted.
+r05's stages ran at THREADS = 6 up to the clock tree and 8 after it, with the
+commits named in its record; the routed figures are from extracted
+parasitics. The final netlist of r05 names 11 clock buffers and their nets
+alike, which stopped the power, IR and scan flush checks; the clock tree
+stage is fixed, and the tree and routing must be redone.
 
 FLOWS is 48: the first synthesis at 64 flows gave 90,031 cells, so the sizing
 rule takes the low end of the accepted range (run r01). The list and lookahead
