@@ -21,7 +21,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS_ARGS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) RTL_DIR=$(abspath $(RTL_DIR)) \
             NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all flow synth floorplan scan pdn place stitch cts route finish gds early check-floorplan congestion clean-flow
+.PHONY: all flow synth floorplan scan pdn place cts stitch route finish gds early check-floorplan check-chains congestion clean-flow
 
 all: flow
 flow: place
@@ -70,16 +70,18 @@ place: pdn
 	$(call stage,place,$(BUILD)/place.odb,$(BUILD)/pdn.odb $(SETUP) flow/place.tcl constraints/func.sdc,$(THREADS),\
 	  $(STAGE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl)
 
-stitch: place
-	$(call stage,stitch,$(BUILD)/stitch.odb,$(BUILD)/place.odb $(SETUP) flow/scan_stitch.tcl constraints/func.sdc,$(THREADS),\
-	  $(STAGE_ENV) $(OPENROAD) flow/scan_stitch.tcl)
-
-cts: stitch
-	$(call stage,cts,$(BUILD)/cts.odb,$(BUILD)/stitch.odb $(SETUP) flow/cts.tcl constraints/func.sdc,$(THREADS),\
+cts: place
+	$(call stage,cts,$(BUILD)/cts.odb,$(BUILD)/place.odb $(SETUP) flow/cts.tcl constraints/func.sdc,$(THREADS),\
 	  $(STAGE_ENV) $(OPENROAD) flow/cts.tcl)
 
-route: cts
-	$(call stage,route,$(BUILD)/route.odb,$(BUILD)/cts.odb $(SETUP) flow/route.tcl constraints/func.sdc,$(THREADS),\
+# The chains are stitched after the tree, so that each takes a leaf's flops
+# one after another.
+stitch: cts
+	$(call stage,stitch,$(BUILD)/stitch.odb,$(BUILD)/cts.odb $(SETUP) flow/scan_stitch.tcl constraints/func.sdc,$(THREADS),\
+	  $(STAGE_ENV) $(OPENROAD) flow/scan_stitch.tcl)
+
+route: stitch
+	$(call stage,route,$(BUILD)/route.odb,$(BUILD)/stitch.odb $(SETUP) flow/route.tcl constraints/func.sdc,$(THREADS),\
 	  $(STAGE_ENV) $(OPENROAD) flow/route.tcl)
 
 finish: route
@@ -111,9 +113,13 @@ early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.odb --out build/signoff-early -j $(THREADS) \
 	  2>&1 | tee $(BUILD)/logs/early-$$(date +%Y%m%d-%H%M%S).log
 
-check-floorplan: stitch
-	$(STAGE_ENV) FLOORPLAN_DB=$(BUILD)/floorplan.odb PLACE_DB=$(BUILD)/place.odb STITCH_DB=$(BUILD)/stitch.odb \
+check-floorplan: place
+	$(STAGE_ENV) FLOORPLAN_DB=$(BUILD)/floorplan.odb PLACE_DB=$(BUILD)/place.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check-floorplan-$$(date +%Y%m%d-%H%M%S).log
+
+check-chains: stitch
+	$(STAGE_ENV) STITCH_DB=$(BUILD)/stitch.odb \
+	  $(OPENROAD) scripts/check_chains.tcl 2>&1 | tee $(BUILD)/logs/check-chains-$$(date +%Y%m%d-%H%M%S).log
 
 congestion: place
 	$(STAGE_ENV) $(OPENROAD) flow/congestion.tcl 2>&1 | tee $(BUILD)/logs/congestion-$$(date +%Y%m%d-%H%M%S).log
@@ -201,7 +207,7 @@ utilization:
 # project's own scripts. Every step runs, and the summary line counts them.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = signoff-run four-state scan-flush scan-flush-self-test clock-tree slvt-share utilization
+SIGNOFF_STEPS = signoff-run four-state check-chains scan-flush scan-flush-self-test clock-tree slvt-share utilization
 .PHONY: signoff signoff-run
 signoff: gds
 	@passed=0; failed=0; \

@@ -411,9 +411,13 @@ get a mux in front of D. There are 8 chains, stitched by location: 7 in the
 ``clk`` domain and 1 in the ``axi_clk`` domain, so no chain crosses a clock,
 and no chain ends on a synchronizer's first stage.
 
-The chains are stitched after placement. The ``clk`` flops are cut into seven
-horizontal stripes of equal count, and each chain runs west through the lower
-half of its stripe and back east through the upper half, in columns of 4 um,
+The chains are stitched after the clock tree, so that a chain takes the flops
+of one leaf buffer one after another: a shift path within a leaf has no skew
+to repair, while one between leaves needs hold buffers. The ``clk`` leaves
+are sorted by the mean height of their flops, and their flops cut into seven
+stripes of equal count, a leaf on a cut going partly to each side. Each chain
+runs west through the leaves of the lower half of its stripe and back east
+through those of the upper half, walking a leaf's flops in columns of 4 um,
 so that it starts and ends near the scan pins in the middle of the east edge.
 The ``axi_clk`` flops form chain 7 in the same way. At 48 flows the ``clk``
 chains hold 1,803 or 1,804 flops and chain 7 holds 96. The chains invert at
@@ -465,6 +469,12 @@ SRAM clock pins included, at every corner.
   buffered as the trunk. Leaf clusters hold at most 40 registers within
   60 um. The clock gates form a tree of their own, balanced against the
   tree of the ungated registers, and each gate drives a subtree.
+- The ungated registers are sparse, so their leaves spread wide and their
+  first tree level drives up to 23 leaves across half the die. Clock slew is
+  held at most 60 ps at TT on register pins: a tree buffer whose loads see
+  more than 50 ps at SS on the placement's estimate becomes a BUFx16f, and a
+  net that still does and drives more than 8 tree buffers is split into
+  groups of at most 6, each behind a buffer of its own.
 - Each SRAM gets a leaf buffer beside its clock pin, fed from the net that
   feeds the nearest register leaf buffer, so that it is clocked at the depth
   of the registers.

@@ -94,9 +94,13 @@ seen to fail once on a bad input.
 - ``scripts/check_floorplan.tcl`` failed on a copy of a placed database with
   queue bank 5 moved 3 um east: "FAIL: bank 5 at (207.606, 107.040) R0,
   planned (204.606, 107.040) R0", and a pin channel narrower than 5 um to
-  bank 6. Its chain section failed on a copy of the stitched database with
-  one SI of chain 7 moved to the QN of the flop after it: "FAIL: chain 7: 2
-  scan loads behind net _003468_ after 58 flops", with 37 flops on no chain.
+  bank 6.
+- ``scripts/check_chains.tcl`` (``make check-chains``) failed on a copy of a
+  database stitched in leaf order with one SI of chain 7 moved to the QN of
+  the flop after it: "FAIL: chain 7: 2 scan loads behind net _003468_ after
+  61 flops", with 35 flops on no chain ("FAILED: 36 checks"). The same check,
+  then a section of the floorplan script, had failed on the chains stitched
+  by location alone after 58 flops.
 - ``make four-state`` runs a short Icarus simulation of the RTL with
   unknown data inputs and unknown reset pins before reset: every handshake
   output must be low while its reset pin is low, and every control output known

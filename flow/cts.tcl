@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/stitch.odb
+read_db $build/place.odb
 read_constraints constraints/func.sdc
 
 source $platform/setRC.tcl
@@ -108,6 +108,122 @@ dict for {name entries} $memory_pins {
 }
 detailed_placement
 
+# CLOCK SLEW
+# The registers without a clock gate are sparse. The tree builder gives their
+# leaf buffers 40 flops spread over up to 76 um and drives 11 to 23 of those
+# leaves across half the die from each of two BUFx12f, whose nets carry about
+# 115 fF. On run r05 those leaves gave 70.7 ps at TT on 52 register clock pins,
+# against the limit of 60. Two repairs, each judged on the placement's
+# estimate at SS: a tree buffer whose loads see more than 50 ps becomes a
+# BUFx16f, a net that then still does and drives more than 8 tree buffers is
+# split into groups of at most 6 by location, each group behind a BUFx16f of
+# its own at the group's centre. The split nets' drivers are left as they are:
+# their loads are tree buffers, and the registers behind them are already
+# among the earliest.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+proc tree_buffer_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lappend nets $net
+  }
+  return $nets
+}
+# Halves a list of {iterm x y} across its longer side until no part has more
+# than size members.
+proc split_groups {members size} {
+  if {[llength $members] <= $size} {
+    return [list $members]
+  }
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lappend xs [lindex $member 1]
+    lappend ys [lindex $member 2]
+  }
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [split_groups [lrange $sorted $half end] $size]]
+}
+
+proc upsize_tree_buffers {strong} {
+  set resized {}
+  foreach net [tree_buffer_nets] {
+    set inst [[$net getFirstOutput] getInst]
+    if {[[$inst getMaster] getName] eq [$strong getName]} continue
+    set worst [worst_load_slew $net]
+    if {$worst > 50} {
+      lappend resized [format "%s %s %.1f ps" [$inst getName] [[$inst getMaster] getName] $worst]
+      $inst swapMaster $strong
+    }
+  }
+  return $resized
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set strong [$db findMaster BUFx16f_ASAP7_75t_SL]
+set resized [upsize_tree_buffers $strong]
+estimate_parasitics -placement
+set split {}
+set group_count 0
+foreach net [tree_buffer_nets] {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {![string match BUF* [[$load getMaster] getName]]} continue
+    lassign [$load getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if {[llength $loads] <= 8} continue
+  set worst [worst_load_slew $net]
+  if {$worst <= 50} continue
+  set groups [split_groups $loads 6]
+  lappend split [format "%s %d tree buffers %.1f ps, %d groups" [$net getName] [llength $loads] $worst \
+    [llength $groups]]
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set buffer [odb::dbInst_create $block $strong clock_split_$group_count]
+    set group_net [odb::dbNet_create $block clock_split_net_$group_count]
+    $group_net setSigType CLOCK
+    foreach member $group {
+      [lindex $member 0] connect $group_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr group_count
+  }
+}
+puts "clock buffers made BUFx16f for slew: [llength $resized]"
+foreach line $resized {
+  puts "  $line"
+}
+puts "clock nets split for slew: [llength $split]"
+foreach line $split {
+  puts "  $line"
+}
+detailed_placement
+estimate_parasitics -placement
+
 # CLOCK BALANCE
 # clk and axi_clk are synchronous, but the register port's tree is far
 # shorter than the core's. Buffers at the axi_clk root delay it until its
@@ -115,8 +231,9 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set axi_pin [[lindex [[$block findBTerm axi_clk] getBPins] 0] getBBox]
+set clk_mean [mean_clock_arrival clk ss]
 set balance 0
-while {[mean_clock_arrival axi_clk ss] < [mean_clock_arrival clk ss] - 10} {
+while {[mean_clock_arrival axi_clk ss] < $clk_mean - 10} {
   if {$balance == 30} {
     error "axi_clk is still early after 30 balance buffers"
   }
@@ -161,9 +278,10 @@ report_checks -path_delay max -corner ss -group_path_count 10 -format end >> $un
 set_cmd_units -time ps -capacitance fF
 
 # REPAIR
-# Setup first, then hold at both corners. Scan enable is free during the hold
-# repair so that the shift paths between neighbouring flops are repaired too.
-# The hold delay cells are allowed for that repair only.
+# Setup first, then hold at both corners. The chains are stitched after this
+# stage, and their shift paths repaired there. Scan enable is free during the
+# hold repair so that its own paths to the flops are repaired too. The hold
+# delay cells are allowed for that repair only.
 repair_design
 repair_timing -setup -repair_tns 0 -max_iterations 30
 unset_case_analysis [get_ports scan_en]

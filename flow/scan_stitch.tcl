@@ -1,28 +1,45 @@
 source flow/setup.tcl
-read_db $build/place.odb
+read_db $build/cts.odb
 read_constraints constraints/func.sdc
 
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
+set_wire_rc -clock -layer M5
+
+# The clock trees are built, so the constraints are read again with propagated
+# clocks, as in the clock tree stage.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # CLOCK OF EACH FLOP
-# A flop's clock is found by walking back from its clock pin through the clock
-# gates to a clock port.
+# A flop's clock is found by walking back from its clock pin through the tree's
+# buffers and the clock gates to a clock port. Its leaf is the net on its clock
+# pin.
 proc clock_port {net} {
   while 1 {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
       error "clock net [$net getName] reaches no clock port"
     }
-    set net [[[$driver getInst] findITerm CLK] getNet]
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+    } elseif {[string match BUF* $master_name]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      error "clock net [$net getName] reaches no clock port"
+    }
   }
 }
 
@@ -30,17 +47,27 @@ set flops {clk {} axi_clk {}}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![string match SDFH* $master_name] && ![string match DFFASRHQN* $master_name]} continue
-  set port [clock_port [[$inst findITerm CLK] getNet]]
+  set leaf [[$inst findITerm CLK] getNet]
+  set port [clock_port $leaf]
   lassign [$inst getLocation] x y
-  dict lappend flops $port [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  dict lappend flops $port [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$leaf getName]]
 }
 
 # CHAIN ORDER
-# The scan ports are in the middle of the east edge. The clk flops are cut
-# into seven horizontal stripes of equal count. Each chain runs west through
-# the lower half of its stripe and back east through the upper half, in
-# columns of 4 um walked alternately up and down, so it starts and ends at the
-# east edge. The axi_clk flops form the eighth chain in the same way.
+# A shift path between two flops on one leaf has no skew to repair, and one
+# between leaves needs hold buffers: on the run stitched before the tree,
+# 10,130 of 12,701 links joined two leaves and took 6,540 hold buffers, while
+# the 2,571 links within a leaf took one. So a chain takes all the flops of a
+# leaf one after another.
+#
+# The scan ports are in the middle of the east edge. The clk leaves are sorted
+# by the mean height of their flops and their flops cut into seven stripes of
+# equal count; a leaf on a cut goes partly to each stripe. Each chain runs
+# west through the leaves of the lower half of its stripe and back east
+# through those of the upper half, so it starts and ends at the east edge.
+# Within a leaf the flops are walked in columns of 4 um, alternately up and
+# down, in the chain's direction. The axi_clk flops form the eighth chain in
+# the same way.
 proc column_order {flops direction} {
   set column_width 4.0
   set columns {}
@@ -60,15 +87,42 @@ proc column_order {flops direction} {
   }
   return $order
 }
+# Groups of flops by leaf, each as {mean_x mean_y flops}.
+proc leaf_groups {flops} {
+  set by_leaf {}
+  foreach flop $flops {
+    dict lappend by_leaf [lindex $flop 3] $flop
+  }
+  set groups {}
+  dict for {leaf members} $by_leaf {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $members {
+      set sum_x [expr {$sum_x + [lindex $flop 1]}]
+      set sum_y [expr {$sum_y + [lindex $flop 2]}]
+    }
+    set count [llength $members]
+    lappend groups [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $members]
+  }
+  return $groups
+}
 proc u_order {flops} {
-  set sorted [lsort -real -index 2 $flops]
-  set half [expr {[llength $sorted] / 2}]
-  set lower [lrange $sorted 0 [expr {$half - 1}]]
-  set upper [lrange $sorted $half end]
-  return [concat [column_order $lower decreasing] [column_order $upper increasing]]
+  set groups [lsort -real -index 1 [leaf_groups $flops]]
+  set half [expr {[llength $groups] / 2}]
+  set order {}
+  foreach group [lsort -real -decreasing -index 0 [lrange $groups 0 [expr {$half - 1}]]] {
+    lappend order {*}[column_order [lindex $group 2] decreasing]
+  }
+  foreach group [lsort -real -increasing -index 0 [lrange $groups $half end]] {
+    lappend order {*}[column_order [lindex $group 2] increasing]
+  }
+  return $order
 }
 
-set clk_flops [lsort -real -index 2 [dict get $flops clk]]
+set clk_flops {}
+foreach group [lsort -real -index 1 [leaf_groups [dict get $flops clk]]] {
+  lappend clk_flops {*}[lindex $group 2]
+}
 set stripes 7
 set chains {}
 for {set stripe 0} {$stripe < $stripes} {incr stripe} {
@@ -215,13 +269,39 @@ odb::dbNet_destroy $old_tie_net
 
 # REPAIR AND LEGALIZATION
 # The new port nets are long. Their buffers are placed and the muxes
-# legalized. Scan enable is free here, as in placement.
+# legalized. Scan enable is free here, as in placement. The new loads on the
+# flop outputs cost setup slack, which is repaired in the functional mode, and
+# then the shift paths get their hold repair as the functional paths did after
+# the tree: scan enable free, hold delay cells allowed for that repair only.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
+detailed_placement
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 0 -max_iterations 30
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+set_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+
+set_cmd_units -time ns -capacitance fF
+set timing $reports/stitch_timing.txt
+report_worst_slack -max > $timing
+report_tns -max >> $timing
+report_worst_slack -min >> $timing
+report_tns -min >> $timing
+unset_case_analysis [get_ports scan_en]
+set file [open $timing a]
+puts $file "scan_en free:"
+close $file
+report_worst_slack -min >> $timing
+report_tns -min >> $timing
+set_case_analysis 0 [get_ports scan_en]
 
 # SUMMARY
 set summary [open $reports/scan_summary.txt w]
@@ -230,8 +310,17 @@ foreach chain $ordered {
   lassign $chain clock insts
   set first [lindex $insts 0]
   set last [lindex $insts end]
-  puts $summary [format "chain %d  %-7s %5d flops  first %s  last %s" $index $clock [llength $insts] \
-    [$first getName] [$last getName]]
+  set crossings 0
+  set previous_leaf ""
+  foreach inst $insts {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+      incr crossings
+    }
+    set previous_leaf $leaf
+  }
+  puts $summary [format "chain %d  %-7s %5d flops  %4d leaf changes  first %s  last %s" $index $clock \
+    [llength $insts] $crossings [$first getName] [$last getName]]
   incr index
 }
 close $summary

@@ -90,8 +90,8 @@ used.
 The test command is `make ci` (what `.ci/run` runs). It runs the model checks,
 the four-state reset simulation,
 `signoff run signoff/doorway_txs.toml --only lock,design,bench,coverage,mutants`,
-the flow to a placed and stitched database, `signoff run --early` on the placed
-database, and the floorplan and scan check, and ends with a line
+the flow to a placed database, `signoff run --early` on it, and the floorplan
+and scan flop check, and ends with a line
 `N passed, N failed`.
 
 `make signoff` builds every result from a clean checkout to GDS, runs the full
@@ -103,12 +103,13 @@ count of every stage; a run repeats exactly only at the same count.
 |---|---|
 | `make synth` | ORFS synthesis into `build/doorway_txs/synth.v` |
 | `make floorplan`, `scan`, `pdn`, `place` | the project's stages, each writing its database |
-| `make stitch` | the eight scan chains, stitched by location |
 | `make cts` | the clock trees, the constraints read again, and repair |
+| `make stitch` | the eight scan chains, stitched by leaf and location, and their hold repair |
 | `make route` | global and detailed routing, repair, extraction |
 | `make finish`, `gds` | fill, the final database, DEF and netlist; the GDS streamed with KLayout |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | holds the placed and stitched design to the floorplan and scan targets |
+| `make check-floorplan` | holds the placed design to the floorplan and scan flop targets |
+| `make check-chains` | traces the eight chains of the stitched design |
 | `make function` | the function checks of the sign-off with mutants and coverage |
 | `make model` | the model's own checks and `gen_cases.py --check` |
 | `make four-state` | the four-state reset simulation in Icarus |
