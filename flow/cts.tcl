@@ -281,9 +281,10 @@ set_cmd_units -time ps -capacitance fF
 # Setup first, then hold at both corners. The chains are stitched after this
 # stage, and their shift paths repaired there. Scan enable is free during the
 # hold repair so that its own paths to the flops are repaired too. The hold
-# delay cells are allowed for that repair only.
+# delay cells are allowed for that repair only. The setup repair works on
+# every violating endpoint, not on the worst alone.
 repair_design
-repair_timing -setup -repair_tns 0 -max_iterations 30
+repair_timing -setup -repair_tns 100 -max_iterations 100
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20

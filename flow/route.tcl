@@ -48,7 +48,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 
-repair_timing -setup -setup_margin 0.020 -repair_tns 0 -max_iterations 30
+repair_timing -setup -setup_margin 0.020 -repair_tns 100 -max_iterations 100
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
 repair_timing -hold -hold_margin 0.010 -max_buffer_percent 20

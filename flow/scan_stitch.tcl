@@ -279,7 +279,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 0 -max_iterations 30
+repair_timing -setup -repair_tns 100 -max_iterations 100
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20

@@ -62,7 +62,20 @@ Setup with the chains on the flop outputs, after the stitch stage's repair::
     clock tree stage   worst slack max -0.05   tns max -1.33
     stitch stage       worst slack max -0.04   tns max -2.59   worst slack min 0.01
 
-The worst setup endpoints are still the selector's pick registers.
+The worst setup endpoints are still the selector's pick registers. The
+setup repair of these stages and of the route stage worked on the worst
+endpoint alone (``-repair_tns 0``). With every violating endpoint repaired
+(``-repair_tns 100 -max_iterations 100`` in the stages that follow d768999, same placed
+database), the repairs printed::
+
+    clock tree stage   WNS -46.7 ps, 103 endpoints  ->  WNS -38.4 ps, 50 endpoints
+    stitch stage       WNS -44.6 ps, 207 endpoints  ->  WNS -32.6 ps, 53 endpoints
+
+and the stitch stage's report read::
+
+    worst slack max -0.03   tns max -0.81   worst slack min 0.01
+
+Each repair took about 5 minutes at THREADS = 4.
 
 Not run: routing and sign-off of this database. The figures above are those
 of the last try before the commit, whose slew repair was the same code
