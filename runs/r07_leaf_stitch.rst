@@ -65,11 +65,11 @@ Setup with the chains on the flop outputs, after the stitch stage's repair::
 The worst setup endpoints are still the selector's pick registers. The
 setup repair of these stages and of the route stage worked on the worst
 endpoint alone (``-repair_tns 0``). With every violating endpoint repaired
-(``-repair_tns 100 -max_iterations 100`` in the stages that follow d768999, same placed
-database), the repairs printed::
+(``-repair_tns 100 -max_iterations 100`` in the stages that follow d768999,
+same placed database), the repairs printed::
 
-    clock tree stage   WNS -46.7 ps, 103 endpoints  ->  WNS -38.4 ps, 50 endpoints
-    stitch stage       WNS -44.6 ps, 207 endpoints  ->  WNS -32.6 ps, 53 endpoints
+    clock tree stage  WNS -46.7 ps, 103 endpoints  ->  -38.4 ps, 50 endpoints
+    stitch stage      WNS -44.6 ps, 207 endpoints  ->  -32.6 ps, 53 endpoints
 
 and the stitch stage's report read::
 
