@@ -9,6 +9,7 @@ r02    28a91d9     placement         +0.01      0.00       n/a     n/a       n/a
 r03    552eb6f     placement         0.00       0.00       n/a     n/a       n/a    9,957.7         r03_place_ci.rst
 r04    80ed272     detailed route    -0.07      -2.78      +0.01   0         n/a    n/a             r04_first_tree.rst
 r05    0cad128     GDS               -0.077     -13.4      -0.008  0         0      12,958.6        r05_frozen_rtl.rst
+r06    70d8715     full sign-off     -0.077     -13.4      +0.003  0         0      12,958.6        r06_signoff.rst
 r07    d768999     scan stitch       -0.04      -2.59      +0.01   n/a       n/a    n/a             r07_leaf_stitch.rst
 =====  ==========  ================  =========  =========  ======  ========  =====  ==============  =============================
 
@@ -16,6 +17,7 @@ Setup figures are at SS with 5% derates and the specified uncertainty, and
 hold at FF. r04's figures are the global route's estimate after its repair;
 its detailed route was stopped. r05's are sign-off's extracted timing of the
 routed database, and its DRC figure is the router's count (the DRC deck was
-not run). r07's are the placement's estimate at the stitch stage. r01 used
+not run). r06's are the full sign-off's, and its DRC figure the deck's judged
+markers. r07's are the placement's estimate at the stitch stage. r01 used
 the working tree just before its commit; r02 used that of its commit without
 the expiry change in the flow state unit.

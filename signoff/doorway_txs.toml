@@ -37,6 +37,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains stitched after placement; scan_en is 0 in functional mode"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register port answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0 (Doorway-TXS ports and registers, Ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words and address bits 1:0 are ignored (Doorway-TXS ports and registers, Register port)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]

@@ -9,7 +9,7 @@ backlogged flows are kept in a sorted list in flops. Weights, flow enables and
 counters are reached over a 32-bit AXI4-Lite port at 425 MHz. The block is
 built flat in ASAP7 and is placed four times on the chip.
 
-![Routed design of the frozen RTL, run r05](runs/r05_final.png)
+![Routed design of the frozen RTL, runs r05 and r06](runs/r05_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings in
@@ -17,38 +17,46 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit dc3141a. It
-passes its testbench, coverage and mutant checks, and run r05 takes it through
-placement, scan stitching, the clock trees and routing to a GDS. Only the
-sign-off's layout and timing groups have run on it; gate-level simulation,
-equivalence, crossings, DRC and LVS have not. Every miss and every check not
-yet run is listed in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit dc3141a. Run
+r06 is `make signoff` of commit 70d8715 on a clean clone: the whole flow to
+GDS at THREADS = 8, the full `signoff run` with `--record`
+(runs/signoff.csv), and the project's own scripts. Function, gate-level
+simulation, equivalence to the synthesised netlist and to the RTL,
+crossings, placement, grid, routing, power, IR drop, DRC, LVS, parasitics,
+constraints and exceptions pass. Open, each in `signoff/pending` with its
+figure: setup at SS, clock slew at TT, data slew on 4 pins at SS, and clock
+insertion (own script). The record is [runs/r06_signoff.rst](runs/r06_signoff.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| dequeue cycles per descriptor (largest over runs) | at most 2.0 | 2.0 | make function on dc3141a |
-| enqueue cycles per descriptor (largest over runs) | at most 2.0 | 2.0 | make function on dc3141a |
-| idle-flow latency | at most 12 cycles | 10 | make function on dc3141a |
-| mutants caught | 85% all, 70% control | passed (survivors in doc/verification.rst) | make function on dc3141a |
-| line and branch coverage | 90% | 100% / 100% | make function on dc3141a |
+| dequeue cycles per descriptor (largest over runs) | at most 2.0 | 2.0 | r06, 70d8715 |
+| enqueue cycles per descriptor (largest over runs) | at most 2.0 | 2.0 | r06, 70d8715 |
+| idle-flow latency | at most 12 cycles | 10 | r06, 70d8715 |
+| mutants caught | 85% all, 70% control | 86.7% / 75.0% (survivors in doc/verification.rst) | r06, 70d8715 |
+| line and branch coverage | 90% | 100% / 100% | r06, 70d8715 |
 | cells at first synthesis, FLOWS = 64 | planned 50,000 | 90,031 | r01 |
-| cells at FLOWS = 48, frozen RTL | planned 50,000 (ceiling 100,000) | 76,032 at synthesis, 85,879 routed | r05, dc3141a |
-| utilization | 52% at floorplan | 51.38% (59.15% routed) | r05 |
-| outline | 1.6:1 | die 231.552 x 144.720 um, core 227.232 x 140.400 um | r05, dc3141a |
-| SLVT share | at most 28% of cells | 21.43% | r05 |
-| clock insertion, clk / axi_clk | 350 ps / 420 ps | 355.5 ps at SS (miss), 255.5 ps at FF / 293.4 ps | r05 routed |
-| clock skew | 80 ps | 71.0 ps at SS, 66.6 ps at FF (clk); 2.4 ps (axi_clk) | r05 routed |
-| setup at SS, func | 0 ps | -76.6 ps, 786 endpoints, TNS -13.4 ns | r05, sign-off timing |
-| hold at FF, func and shift | 0 ps | -7.8 ps on 4 endpoints | r05, sign-off timing |
-| global route overflow / router violations | 0 / 0 | 0 / 0 | r05 |
-| scan flush | every chain | failed on a netlist name clash; passed on a renamed copy | r05 |
-| IR drop, DRC, LVS, gate-level simulation, equivalence | sign-off | not yet | |
+| cells at FLOWS = 48, frozen RTL | planned 50,000 (ceiling 100,000) | 76,032 at synthesis (Yosys), 85,879 routed | r06, 70d8715 |
+| utilization | 52% at floorplan | 51.38% (59.15% routed) | r06, 70d8715 |
+| outline | 1.6:1 | die 231.552 x 144.720 um, core 227.232 x 140.400 um | r06, 70d8715 |
+| SLVT share | at most 28% of cells | 21.43% | r06, 70d8715 |
+| clock insertion, clk / axi_clk | 350 ps / 420 ps | 355.5 ps at SS (miss), 255.5 ps at FF / 331.1 ps | r06, 70d8715 |
+| clock skew | 80 ps | 71.0 ps at SS, 66.6 ps at FF (clk); 2.4 ps (axi_clk) | r06, 70d8715 |
+| clock slew at register pins | 60 ps at TT | 70.7 ps on 52 of 12,719 pins (miss) | r06, sign-off |
+| setup at SS, func | 0 ps | -76.6 ps, 786 endpoints, TNS -13.4 ns (miss) | r06, sign-off |
+| hold, func and shift | 0 ps | +3.2 ps at FF | r06, sign-off |
+| data slew | 320 ps | 325.5 ps on 4 pins at SS (miss) | r06, sign-off |
+| power (workload, SS) | no limit | 89.79 mW, 72.0 mW of it SRAM | r06, sign-off |
+| static IR drop | 3% | VDD 2.72%, VSS 2.43% | r06, sign-off |
+| global route overflow / router violations | 0 / 0 | 0 / 0 | r06, 70d8715 |
+| DRC / LVS | sign-off | pass / pass | r06, sign-off |
+| scan flush | every chain | 8 of 8 chains flushed | r06, 70d8715 |
 
-r05's stages ran at THREADS = 6 up to the clock tree and 8 after it, with the
-commits named in its record; the routed figures are from extracted
-parasitics. The final netlist of r05 names 11 clock buffers and their nets
-alike, which stopped the power, IR and scan flush checks; the clock tree
-stage is fixed, and the tree and routing must be redone.
+The flow has moved on since r06: the chains are now stitched after the clock
+tree, in leaf order, the clock tree stage repairs clock slew, and every setup
+repair works on every violating endpoint. Run r07 took the frozen RTL
+through the new clock tree and stitch stages (637 hold buffers against 6,855,
+54.1 ps of skew and 363.2 ps of insertion at SS on the placement's estimate);
+it has not been routed yet, so the figures above stay those of r06.
 
 FLOWS is 48: the first synthesis at 64 flows gave 90,031 cells, so the sizing
 rule takes the low end of the accepted range (run r01). The list and lookahead
