@@ -11,6 +11,7 @@ r04    80ed272     detailed route    -0.07      -2.78      +0.01   0         n/a
 r05    0cad128     GDS               -0.077     -13.4      -0.008  0         0      12,958.6        r05_frozen_rtl.rst
 r06    70d8715     full sign-off     -0.077     -13.4      +0.003  0         0      12,958.6        r06_signoff.rst
 r07    d768999     scan stitch       -0.04      -2.59      +0.01   n/a       n/a    n/a             r07_leaf_stitch.rst
+r08    70d8715     ECO, stopped      -0.032 *   n/a        n/a     n/a       n/a    n/a             r08_eco_trial.rst
 =====  ==========  ================  =========  =========  ======  ========  =====  ==============  =============================
 
 Setup figures are at SS with 5% derates and the specified uncertainty, and
@@ -18,6 +19,8 @@ hold at FF. r04's figures are the global route's estimate after its repair;
 its detailed route was stopped. r05's are sign-off's extracted timing of the
 routed database, and its DRC figure is the router's count (the DRC deck was
 not run). r06's are the full sign-off's, and its DRC figure the deck's judged
-markers. r07's are the placement's estimate at the stitch stage. r01 used
+markers. r07's are the placement's estimate at the stitch stage. r08 ran the
+ECO script of its record's commit on r06's routed database (commit 70d8715);
+its WNS (*) is the repair's own estimate, and its routing stopped. r01 used
 the working tree just before its commit; r02 used that of its commit without
 the expiry change in the flow state unit.

@@ -56,7 +56,10 @@ tree, in leaf order, the clock tree stage repairs clock slew, and every setup
 repair works on every violating endpoint. Run r07 took the frozen RTL
 through the new clock tree and stitch stages (637 hold buffers against 6,855,
 54.1 ps of skew and 363.2 ps of insertion at SS on the placement's estimate);
-it has not been routed yet, so the figures above stay those of r06.
+it has not been routed yet, so the figures above stay those of r06. An ECO
+script for the routed database (flow/eco.tcl, run r08) is not yet a stage of
+the flow: on r06's database its repair estimated -32 ps on 41 endpoints, but
+its detailed routing stopped on a pin without access beside a moved cell.
 
 FLOWS is 48: the first synthesis at 64 flows gave 90,031 cells, so the sizing
 rule takes the low end of the accepted range (run r01). The list and lookahead
