@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 
 # CHAIN ORDER
 # A shift path between two flops on one leaf has no skew to repair, and one
-# between leaves needs hold buffers: on the run stitched before the tree,
+# between leaves needs hold buffers: on run r05, stitched before the tree,
 # 10,130 of 12,701 links joined two leaves and took 6,540 hold buffers, while
 # the 2,571 links within a leaf took one. So a chain takes all the flops of a
 # leaf one after another.
