@@ -23,7 +23,10 @@ GDS at THREADS = 8, the full `signoff run` with `--record`
 (runs/signoff.csv), and the project's own scripts. Function, gate-level
 simulation, equivalence to the synthesised netlist and to the RTL,
 crossings, placement, grid, routing, power, IR drop, DRC, LVS, parasitics,
-constraints and exceptions pass. Open, each in `signoff/pending` with its
+constraints and exceptions pass. The structure check's two findings (bit 0
+of the AXI responses is constant, address bits 1:0 are unread) are true of
+the design and are now listed under `[[allow]]`; `--only structure` on the
+r06 build then passed. Open, each in `signoff/pending` with its
 figure: setup at SS, clock slew at TT, data slew on 4 pins at SS, and clock
 insertion (own script). The record is [runs/r06_signoff.rst](runs/r06_signoff.rst).
 
