@@ -222,7 +222,6 @@ foreach line $split {
   puts "  $line"
 }
 detailed_placement
-estimate_parasitics -placement
 
 # CLOCK BALANCE
 # clk and axi_clk are synchronous, but the register port's tree is far
@@ -260,11 +259,7 @@ puts [format "axi_clk balance buffers %d, mean arrival at SS clk %.1f ps, axi_cl
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival, so the constraints are
 # read again once the tree is built.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
+read_constraints_after_tree constraints/func.sdc
 estimate_parasitics -placement
 
 set_cmd_units -time ns -capacitance fF

@@ -7,13 +7,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set_wire_rc -clock -layer M5
 
-# The port budgets count from the mean clock arrival, which is measured with
-# the placement's wire estimate when the constraints are read again.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
+# The port budgets count from the mean clock arrival, so the constraints are
+# read again, as in the clock tree stage.
+read_constraints_after_tree constraints/func.sdc
 set_cmd_units -time ns
 
 # GLOBAL ROUTE

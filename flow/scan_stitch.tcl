@@ -7,13 +7,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 set_wire_rc -clock -layer M5
 
-# The clock trees are built, so the constraints are read again with propagated
-# clocks, as in the clock tree stage.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
+# The clock trees are built, so the constraints are read again, as in the
+# clock tree stage.
+read_constraints_after_tree constraints/func.sdc
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -70,3 +70,14 @@ proc read_constraints {path} {
     error "$path: $message"
   }
 }
+
+# After the clock tree the constraints are read again with propagated clocks
+# and the placement's wire estimate, so that the port budgets count from the
+# mean clock arrival of the built tree.
+proc read_constraints_after_tree {path} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_constraints $path
+  set_propagated_clock [all_clocks]
+}
