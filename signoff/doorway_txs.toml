@@ -35,7 +35,7 @@ model = ["sim/fakeram7_64x21.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after floorplan and the chains stitched after placement; scan_en is 0 in functional mode"
+reason = "scan flops are swapped in after floorplan and the chains stitched after the clock tree; scan_en is 0 in functional mode"
 
 [[allow]]
 what = "constant_output"
