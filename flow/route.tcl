@@ -112,4 +112,4 @@ report_checks -path_delay min -corner ff -group_path_count 20 -format end >> $ti
 report_checks -path_delay max -corner ss -fields {fanout cap slew} -digits 3 >> $timing
 report_checks -path_delay min -corner ff -fields {fanout cap slew} -digits 3 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-report_design_area > $reports/route_area.txt
+tee -quiet -file $reports/route_area.txt {report_design_area}
