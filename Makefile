@@ -21,7 +21,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS_ARGS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) RTL_DIR=$(abspath $(RTL_DIR)) \
             NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all flow synth floorplan scan pdn place cts stitch route finish gds early check-floorplan check-chains congestion clean-flow
+.PHONY: all flow synth floorplan scan pdn place cts stitch route eco finish gds early check-floorplan check-chains congestion clean-flow
 
 all: flow
 flow: place
@@ -84,8 +84,16 @@ route: stitch
 	$(call stage,route,$(BUILD)/route.odb,$(BUILD)/stitch.odb $(SETUP) flow/route.tcl constraints/func.sdc,$(THREADS),\
 	  $(STAGE_ENV) $(OPENROAD) flow/route.tcl)
 
-finish: route
-	$(call stage,finish,$(BUILD)/final.odb,$(BUILD)/route.odb $(SETUP) flow/finish.tcl,$(THREADS),\
+# ECO
+# The last violations after extraction are repaired on the routed database;
+# only new and resized cells move, and the nets of the changed cells and of
+# their neighbours are routed again and extracted.
+eco: route
+	$(call stage,eco,$(BUILD)/eco.odb,$(BUILD)/route.odb $(BUILD)/route.spef $(SETUP) flow/eco.tcl constraints/func.sdc,$(THREADS),\
+	  $(STAGE_ENV) $(OPENROAD) flow/eco.tcl)
+
+finish: eco
+	$(call stage,finish,$(BUILD)/final.odb,$(BUILD)/eco.odb $(SETUP) flow/finish.tcl,$(THREADS),\
 	  $(STAGE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)
 
 # GDS
@@ -179,7 +187,7 @@ scan-flush-self-test:
 # The clock tree is measured at both corners, one corner a session, and both
 # reports are written before the target fails.
 CLOCK_TREE_DB ?= $(BUILD)/final.odb
-CLOCK_TREE_SPEF ?= $(BUILD)/route.spef
+CLOCK_TREE_SPEF ?= $(BUILD)/eco.spef
 .PHONY: clock-tree slvt-share utilization
 clock-tree:
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

@@ -487,6 +487,16 @@ SRAM clock pins included, at every corner.
   budgets count from each clock's mean arrival, and timing is repaired after
   that.
 
+After routing and extraction, an ECO stage works on the routed database
+with its extracted parasitics: slew and capacitance within a 10% margin of
+their limits, the last setup misses by sizing, threshold and pin swaps
+alone, and hold by buffers. Every cell that the repair leaves alone is
+locked while the new and resized cells are legalized, so no routed cell
+moves. The nets of the changed cells and of their neighbours (two microns
+and one row around them) lose their wires and are routed again; a pin that
+the router still finds without access has its neighbourhood's nets routed
+again too. The result is extracted once more.
+
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 

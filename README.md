@@ -120,6 +120,7 @@ count of every stage; a run repeats exactly only at the same count.
 | `make cts` | the clock trees, the constraints read again, and repair |
 | `make stitch` | the eight scan chains, stitched by leaf and location, and their hold repair |
 | `make route` | global and detailed routing, repair, extraction |
+| `make eco` | repair of the last timing violations on the routed database, the changed nets routed again, extraction |
 | `make finish`, `gds` | fill, the final database, DEF and netlist; the GDS streamed with KLayout |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design to the floorplan and scan flop targets |
