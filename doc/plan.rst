@@ -495,7 +495,11 @@ locked while the new and resized cells are legalized, so no routed cell
 moves. The nets of the changed cells and of their neighbours (two microns
 and one row around them) lose their wires and are routed again; a pin that
 the router still finds without access has its neighbourhood's nets routed
-again too. The result is extracted once more.
+again too. The result is extracted once more. The stage runs as ``make eco``
+and is not yet part of the chain to the final database, which still takes the
+route stage's database: no ECO run has yet routed to the end (run r08 stopped
+on a pin without access, run r10's router was stopped by the machine running
+out of memory).
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~

@@ -9,7 +9,7 @@ backlogged flows are kept in a sorted list in flops. Weights, flow enables and
 counters are reached over a 32-bit AXI4-Lite port at 425 MHz. The block is
 built flat in ASAP7 and is placed four times on the chip.
 
-![Routed design of the frozen RTL, runs r05 and r06](runs/r05_final.png)
+![Routed design of the frozen RTL, run r09](runs/r09_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings in
@@ -18,51 +18,55 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit dc3141a. Run
-r06 is `make signoff` of commit 70d8715 on a clean clone: the whole flow to
-GDS at THREADS = 8, the full `signoff run` with `--record`
-(runs/signoff.csv), and the project's own scripts. Function, gate-level
-simulation, equivalence to the synthesised netlist and to the RTL,
-crossings, placement, grid, routing, power, IR drop, DRC, LVS, parasitics,
-constraints and exceptions pass. The structure check's two findings (bit 0
-of the AXI responses is constant, address bits 1:0 are unread) are true of
-the design and are now listed under `[[allow]]`; `--only structure` on the
-r06 build then passed. Open, each in `signoff/pending` with its
-figure: setup at SS, clock slew at TT, data slew on 4 pins at SS, and clock
-insertion (own script). The record is [runs/r06_signoff.rst](runs/r06_signoff.rst).
+r09 is `make signoff` of commit 3c4ae4f: the whole flow to GDS at THREADS =
+8, the full `signoff run` with `--record` (runs/signoff.csv), and the
+project's own scripts. Function, gate-level simulation, equivalence to the
+synthesised netlist and to the RTL, crossings, placement, grid, routing,
+clocks (clock slew now passes), power, IR drop, DRC, LVS, parasitics,
+constraints, exceptions and structure pass. Open, each in `signoff/pending`
+with its figure: setup at SS, hold at FF by 0.3 ps on one scan input path,
+data slew on 7 pins at FF, and clock insertion (own script). The record is
+[runs/r09_signoff.rst](runs/r09_signoff.rst); the later commits change no
+stage that `make signoff` runs (the ECO stage below is not in its chain).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| dequeue cycles per descriptor (largest over runs) | at most 2.0 | 2.0 | r06, 70d8715 |
-| enqueue cycles per descriptor (largest over runs) | at most 2.0 | 2.0 | r06, 70d8715 |
-| idle-flow latency | at most 12 cycles | 10 | r06, 70d8715 |
-| mutants caught | 85% all, 70% control | 86.7% / 75.0% (survivors in doc/verification.rst) | r06, 70d8715 |
-| line and branch coverage | 90% | 100% / 100% | r06, 70d8715 |
+| dequeue cycles per descriptor (largest over runs) | at most 2.0 | 2.0 | r09, 3c4ae4f |
+| enqueue cycles per descriptor (largest over runs) | at most 2.0 | 2.0 | r09, 3c4ae4f |
+| idle-flow latency | at most 12 cycles | 10 | r09, 3c4ae4f |
+| mutants caught | 85% all, 70% control | 86.7% / 75.0% (survivors in doc/verification.rst) | r09, 3c4ae4f |
+| line and branch coverage | 90% | 100% / 100% | r09, 3c4ae4f |
 | cells at first synthesis, FLOWS = 64 | planned 50,000 | 90,031 | r01 |
-| cells at FLOWS = 48, frozen RTL | planned 50,000 (ceiling 100,000) | 76,032 at synthesis (Yosys), 85,879 routed | r06, 70d8715 |
-| utilization | 52% at floorplan | 51.38% (59.15% routed) | r06, 70d8715 |
-| outline | 1.6:1 | die 231.552 x 144.720 um, core 227.232 x 140.400 um | r06, 70d8715 |
-| SLVT share | at most 28% of cells | 21.43% | r06, 70d8715 |
-| clock insertion, clk / axi_clk | 350 ps / 420 ps | 355.5 ps at SS (miss), 255.5 ps at FF / 331.1 ps | r06, 70d8715 |
-| clock skew | 80 ps | 71.0 ps at SS, 66.6 ps at FF (clk); 2.4 ps (axi_clk) | r06, 70d8715 |
-| clock slew at register pins | 60 ps at TT | 70.7 ps on 52 of 12,719 pins (miss) | r06, sign-off |
-| setup at SS, func | 0 ps | -76.6 ps, 786 endpoints, TNS -13.4 ns (miss) | r06, sign-off |
-| hold, func and shift | 0 ps | +3.2 ps at FF | r06, sign-off |
-| data slew | 320 ps | 325.5 ps on 4 pins at SS (miss) | r06, sign-off |
-| power (workload, SS) | no limit | 89.79 mW, 72.0 mW of it SRAM | r06, sign-off |
-| static IR drop | 3% | VDD 2.72%, VSS 2.43% | r06, sign-off |
-| global route overflow / router violations | 0 / 0 | 0 / 0 | r06, 70d8715 |
-| DRC / LVS | sign-off | pass / pass | r06, sign-off |
-| scan flush | every chain | 8 of 8 chains flushed | r06, 70d8715 |
+| cells at FLOWS = 48, frozen RTL | planned 50,000 (ceiling 100,000) | 77,488 at synthesis, 79,426 routed | r09, 3c4ae4f |
+| utilization | 52% at floorplan | 51.38% (57.13% routed) | r09, 3c4ae4f |
+| outline | 1.6:1 | die 231.552 x 144.720 um, core 227.232 x 140.400 um | r09, 3c4ae4f |
+| SLVT share | at most 28% of cells | 23.95% | r09, 3c4ae4f |
+| clock insertion, clk / axi_clk | 350 ps / 420 ps | 356.7 ps at SS (miss), 246.4 ps at FF / 327.1 ps | r09, 3c4ae4f |
+| clock skew | 80 ps | 63.1 ps at SS, 47.9 ps at FF (clk); 2.1 ps (axi_clk) | r09, 3c4ae4f |
+| clock slew at register pins | 60 ps at TT | 58.3 ps | r09, sign-off |
+| setup at SS, func | 0 ps | -97.6 ps, 146 endpoints, TNS -3.90 ns (miss) | r09, sign-off |
+| hold, func and shift | 0 ps | -0.3 ps at FF, 1 endpoint (miss) | r09, sign-off |
+| data slew | 320 ps | 324.0 ps on 7 pins at FF (miss) | r09, sign-off |
+| power (workload, SS) | no limit | 89.90 mW, 72.0 mW of it SRAM | r09, sign-off |
+| static IR drop | 3% | VDD 2.72%, VSS 2.43% | r09, sign-off |
+| global route overflow / router violations | 0 / 0 | 0 / 0 | r09, 3c4ae4f |
+| DRC / LVS | sign-off | pass / pass | r09, sign-off |
+| scan flush | every chain | 8 of 8 chains flushed | r09, 3c4ae4f |
 
-The flow has moved on since r06: the chains are now stitched after the clock
-tree, in leaf order, the clock tree stage repairs clock slew, and every setup
-repair works on every violating endpoint. Run r07 took the frozen RTL
-through the new clock tree and stitch stages (637 hold buffers against 6,855,
-54.1 ps of skew and 363.2 ps of insertion at SS on the placement's estimate);
-it has not been routed yet, so the figures above stay those of r06. An ECO
-script for the routed database (flow/eco.tcl, run r08) is not yet a stage of
-the flow: on r06's database its repair estimated -32 ps on 41 endpoints, but
-its detailed routing stopped on a pin without access beside a moved cell.
+Against run r06 (the first full sign-off), the chains are stitched after the
+clock tree in leaf order (637 hold buffers against 6,855), the clock tree
+splits the crowded leaf nets of the ungated register tree, and every setup
+repair works on every violating endpoint: setup misses fell from 786
+endpoints and 13.4 ns to 146 and 3.90 ns, but the worst path, the selector's
+A cycle from `select_time` to the pick registers, is 21 ps worse (-97.6
+against -76.6 ps). In it each 24-bit tag compare of the finish list maps to
+a ripple chain of about 17 gates.
+
+An ECO stage for the routed database is scripted (`make eco`, flow/eco.tcl)
+but not yet taken by `finish`: it repairs slew, setup by sizing and hold,
+locks every unchanged cell, and routes again the nets of the changed cells
+and their neighbours. On r09's database its repair estimated -51 ps on 53
+endpoints (run r10), and its detailed routing has not yet run to the end.
 
 FLOWS is 48: the first synthesis at 64 flows gave 90,031 cells, so the sizing
 rule takes the low end of the accepted range (run r01). The list and lookahead
@@ -120,7 +124,7 @@ count of every stage; a run repeats exactly only at the same count.
 | `make cts` | the clock trees, the constraints read again, and repair |
 | `make stitch` | the eight scan chains, stitched by leaf and location, and their hold repair |
 | `make route` | global and detailed routing, repair, extraction |
-| `make eco` | repair of the last timing violations on the routed database, the changed nets routed again, extraction |
+| `make eco` | repair of the last timing violations on the routed database, the changed nets routed again, extraction; not yet taken by `finish` |
 | `make finish`, `gds` | fill, the final database, DEF and netlist; the GDS streamed with KLayout |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design to the floorplan and scan flop targets |
