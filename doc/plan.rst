@@ -498,8 +498,9 @@ the router still finds without access has its neighbourhood's nets routed
 again too. The result is extracted once more. The stage runs as ``make eco``
 and is not yet part of the chain to the final database, which still takes the
 route stage's database: no ECO run has yet routed to the end (run r08 stopped
-on a pin without access, run r10's router was stopped by the machine running
-out of memory).
+on a pin without access; run r10 rerouted about 2,000 nets, left 15,878
+violations after the router's first pass over the whole die, and was stopped
+in its second).
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~

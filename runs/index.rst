@@ -13,6 +13,7 @@ r06    70d8715     full sign-off     -0.077     -13.4      +0.003  0         0  
 r07    d768999     scan stitch       -0.04      -2.59      +0.01   n/a       n/a    n/a             r07_leaf_stitch.rst
 r08    70d8715     ECO, stopped      -0.032 *   n/a        n/a     n/a       n/a    n/a             r08_eco_trial.rst
 r09    3c4ae4f     full sign-off     -0.098     -3.90      -0.000  0         0      12,313.4        r09_signoff.rst
+r10    59c64de     ECO, stopped      -0.051 *   -0.9 *     +0.007  n/a       n/a    n/a             r10_eco.rst
 =====  ==========  ================  =========  =========  ======  ========  =====  ==============  =============================
 
 Setup figures are at SS with 5% derates and the specified uncertainty, and
@@ -24,6 +25,7 @@ markers. r07's are the placement's estimate at the stitch stage. r08 ran the
 ECO script of its record's commit on r06's routed database (commit 70d8715);
 its WNS (*) is the repair's own estimate, and its routing stopped. r09's
 figures are the full sign-off's (hold -0.3 ps on one endpoint); runs/signoff.csv
-holds its recorded figures. r01 used
+holds its recorded figures. r10 ran the ECO stage on r09's routed database;
+its figures (*) are the repair's own estimates, and its routing was stopped. r01 used
 the working tree just before its commit; r02 used that of its commit without
 the expiry change in the flow state unit.

@@ -1,5 +1,5 @@
 Run r09: make signoff with the clock tree and chains of the new flow
-===================================================================
+====================================================================
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` of commit 3c4ae4f, RTL
 frozen at dc3141a, every stage at THREADS = 8. The stages from synthesis to

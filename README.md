@@ -65,8 +65,10 @@ a ripple chain of about 17 gates.
 An ECO stage for the routed database is scripted (`make eco`, flow/eco.tcl)
 but not yet taken by `finish`: it repairs slew, setup by sizing and hold,
 locks every unchanged cell, and routes again the nets of the changed cells
-and their neighbours. On r09's database its repair estimated -51 ps on 53
-endpoints (run r10), and its detailed routing has not yet run to the end.
+and their neighbours. On r09's database (run r10) its repair estimated -51 ps
+on 53 endpoints and +7 ps of hold, but its detailed routing left
+15,878 violations after a first pass over the whole die and was stopped in
+its second, so no ECO result is signed off.
 
 FLOWS is 48: the first synthesis at 64 flows gave 90,031 cells, so the sizing
 rule takes the low end of the accepted range (run r01). The list and lookahead
