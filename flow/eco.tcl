@@ -186,6 +186,7 @@ dict for {name net} $reroute {
 }
 puts "cells changed: [llength $changed], with neighbours: [dict size $neighbours]"
 puts "nets to route again: $rerouted"
+
 # A pin without an access point (DRT-1231) stops the router; that cell's
 # nets and those of its neighbours lose their wires too, and the router runs
 # again, five times at most.
