@@ -42,10 +42,10 @@ the router once more; that pass raised no pin-access error::
 
     router run 1, first pass        stopped past 30% on DRT-1231 (3,718 violations so far)
     router run 2, first pass        15,878 violations, ended at 21:58
-    router run 2, second pass       still running when it was stopped
+    router run 2, second pass       13,228 violations at 50%, stopped at 22:12
 
-At that rate the router's later passes would have needed about another hour
-and a half, so the run was stopped and no database was written: no
+At that rate the router's later passes would have needed about another hour,
+so the run was stopped and no database was written: no
 extraction, finish or sign-off after the ECO. The count of violations after
 one pass, for about 2,000 nets routed again, is about 40% of the full
 route's first pass (38,860): the stage's routing of a few nets costs about
