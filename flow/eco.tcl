@@ -103,15 +103,15 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 
 # REROUTE
 # A cell that is new, resized or moved is changed (a threshold swap alone
-# is not). A net whose connections,
-# or whose cells' masters or places, changed loses its wires, and so do the
-# nets of every cell within two microns and one row of a changed cell (old and
-# new place): a neighbour's pin can lose its access to the wires that stay.
+# is not). A net whose connections, or whose cells' masters or places,
+# changed loses its wires, and so do the nets of every cell within two
+# microns and one row of a changed cell (old and new place): a neighbour's
+# pin can lose its access to the wires that stay.
+set insts_after [snapshot_insts]
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [layout_of [$inst getMaster]] {*}[$inst getLocation]]
-  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq $now} continue
+  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [dict get $insts_after $name]} continue
   lappend changed $inst
 }
 set boxes {}
