@@ -86,3 +86,10 @@ max = 2.0
 [[goal]]
 figure = "bench_max_idle_latency_cycles"
 max = 12
+
+# OUTLINE
+# The frozen outline: die 231.552 x 144.720 um, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 33510.1
+max = 33510.3
