@@ -7,6 +7,7 @@
     "rtl/txs_queue_ram.sv",
     "rtl/txs_state_ram.sv",
     "rtl/txs_weight_ram.sv",
+    "rtl/txs_tag_compare.sv",
     "rtl/txs_enq_stage.sv",
     "rtl/txs_flow_state.sv",
     "rtl/txs_queue_manager.sv",

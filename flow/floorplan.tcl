@@ -12,32 +12,14 @@ proc microns {value} {
 }
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at 52% utilization. The
-# die is 1.6:1 and leaves a margin of 2.16 um around the core for the pins.
-# The margin and the height step of 2.16 um are whole numbers of sites (0.054),
-# rows (0.27) and M4 tracks (0.048).
-set standard_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set standard_area [expr {$standard_area + $area}]
-  }
-}
-set utilization 0.52
-set aspect 1.6
+# The frozen outline of the specification (section "Sizes and margins"): a
+# die of 231.552 x 144.720 um, 1.6:1, with a margin of 2.16 um around the core
+# for the pins. It was derived once from the frozen RTL at 52% utilization
+# and stays fixed when the cell area moves. The margin is a whole number of
+# sites (0.054), rows (0.27) and M4 tracks (0.048).
+set die_width 231.552
+set die_height 144.720
 set margin 2.16
-set grid_y 2.16
-set grid_x 0.432
-
-set core_area [expr {($standard_area + $macro_area) / $utilization}]
-set die_height [expr {($margin * 2 * ($aspect + 1) + sqrt(pow($margin * 2 * ($aspect + 1), 2) \
-  - 4 * $aspect * (4 * $margin * $margin - $core_area))) / (2 * $aspect)}]
-set die_height [expr {round($die_height / $grid_y) * $grid_y}]
-set die_width [expr {round($die_height * $aspect / $grid_x) * $grid_x}]
 set core [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -200,11 +182,13 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # REPORT
 set cell_area 0.0
 set tap_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match TAPCELL* [$master getName]]} {
     set tap_area [expr {$tap_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]

@@ -282,6 +282,7 @@ module doorway_txs
   logic                head_valid;
   logic [TAG_W-1:0]    head_start;
   logic [TAG_W-1:0]    head_finish;
+  logic [TAG_W-1:0]    head_finish_back;
   logic [FLOW_W-1:0]   head_flow;
   logic [LEN_W-1:0]    head_length;
   logic [HANDLE_W-1:0] head_handle;
@@ -323,6 +324,7 @@ module doorway_txs
     .head_valid            (head_valid),
     .head_start            (head_start),
     .head_finish           (head_finish),
+    .head_finish_back      (head_finish_back),
     .head_flow             (head_flow),
     .head_length           (head_length),
     .head_handle           (head_handle)
@@ -362,27 +364,28 @@ module doorway_txs
   logic out_room;
 
   txs_selector u_selector (
-    .clk         (clk),
-    .srst        (srst),
-    .scan_en     (scan_en),
-    .cycle_a     (cycle_a),
-    .head_valid  (head_valid),
-    .head_start  (head_start),
-    .head_finish (head_finish),
-    .head_flow   (head_flow),
-    .head_length (head_length),
-    .head_handle (head_handle),
-    .out_room    (out_room),
-    .pick_valid  (pick_valid),
-    .pick_flow   (pick_flow),
-    .pick_length (pick_length),
-    .pick_handle (pick_handle),
-    .pick_finish (pick_finish),
-    .succ_valid  (succ_valid),
-    .succ_length (succ_length),
-    .succ_handle (succ_handle),
-    .succ_inc    (succ_inc),
-    .vtime       (vtime)
+    .clk              (clk),
+    .srst             (srst),
+    .scan_en          (scan_en),
+    .cycle_a          (cycle_a),
+    .head_valid       (head_valid),
+    .head_start       (head_start),
+    .head_finish      (head_finish),
+    .head_finish_back (head_finish_back),
+    .head_flow        (head_flow),
+    .head_length      (head_length),
+    .head_handle      (head_handle),
+    .out_room         (out_room),
+    .pick_valid       (pick_valid),
+    .pick_flow        (pick_flow),
+    .pick_length      (pick_length),
+    .pick_handle      (pick_handle),
+    .pick_finish      (pick_finish),
+    .succ_valid       (succ_valid),
+    .succ_length      (succ_length),
+    .succ_handle      (succ_handle),
+    .succ_inc         (succ_inc),
+    .vtime            (vtime)
   );
 
   // OUTPUT BUFFER

@@ -10,6 +10,7 @@ module txs_selector
   input  logic                 head_valid,
   input  logic [TAG_W-1:0]     head_start,
   input  logic [TAG_W-1:0]     head_finish,
+  input  logic [TAG_W-1:0]     head_finish_back,  // copy for the finish list's back half
   input  logic [FLOW_W-1:0]    head_flow,
   input  logic [LEN_W-1:0]     head_length,
   input  logic [HANDLE_W-1:0]  head_handle,
@@ -34,12 +35,15 @@ module txs_selector
   logic                bypass_valid;
   logic [TAG_W-1:0]    bypass_start;
   logic [TAG_W-1:0]    bypass_finish;
+  logic [TAG_W-1:0]    bypass_finish_back;
   logic [FLOW_W-1:0]   bypass_flow;
   logic [LEN_W-1:0]    bypass_length;
   logic [HANDLE_W-1:0] bypass_handle;
 
   // LISTS
   logic [TAG_W-1:0]    select_time;  // max(V, smallest S), precomputed in the B cycle
+  logic [TAG_W-1:0]    select_time_front;
+  logic [TAG_W-1:0]    select_time_back;
   logic                found;
   logic                found_bypass;
   logic [TAG_W-1:0]    found_finish;
@@ -54,30 +58,33 @@ module txs_selector
   logic                bypass_taken;  // the bypass is this cycle's pick
 
   txs_sorted_list u_finish_list (
-    .clk           (clk),
-    .srst          (srst),
-    .scan_en       (scan_en),
-    .bypass_valid  (bypass_valid),
-    .bypass_start  (bypass_start),
-    .bypass_finish (bypass_finish),
-    .bypass_flow   (bypass_flow),
-    .bypass_length (bypass_length),
-    .bypass_handle (bypass_handle),
-    .head_valid    (head_valid),
-    .head_start    (head_start),
-    .head_finish   (head_finish),
-    .head_flow     (head_flow),
-    .head_length   (head_length),
-    .head_handle   (head_handle),
-    .remove_valid  (pick_valid),
-    .remove_flow   (pick_flow),
-    .select_time   (select_time),
-    .found         (found),
-    .found_bypass  (found_bypass),
-    .found_finish  (found_finish),
-    .found_flow    (found_flow),
-    .found_length  (found_length),
-    .found_handle  (found_handle)
+    .clk                (clk),
+    .srst               (srst),
+    .scan_en            (scan_en),
+    .bypass_valid       (bypass_valid),
+    .bypass_start       (bypass_start),
+    .bypass_finish      (bypass_finish),
+    .bypass_finish_back (bypass_finish_back),
+    .bypass_flow        (bypass_flow),
+    .bypass_length      (bypass_length),
+    .bypass_handle      (bypass_handle),
+    .head_valid         (head_valid),
+    .head_start         (head_start),
+    .head_finish        (head_finish),
+    .head_finish_back   (head_finish_back),
+    .head_flow          (head_flow),
+    .head_length        (head_length),
+    .head_handle        (head_handle),
+    .remove_valid       (pick_valid),
+    .remove_flow        (pick_flow),
+    .select_time_front  (select_time_front),
+    .select_time_back   (select_time_back),
+    .found              (found),
+    .found_bypass       (found_bypass),
+    .found_finish       (found_finish),
+    .found_flow         (found_flow),
+    .found_length       (found_length),
+    .found_handle       (found_handle)
   );
 
   txs_start_list u_start_list (
@@ -126,9 +133,13 @@ module txs_selector
   end
 
   // SUCCESSOR
-  logic successor_valid;
-  logic bypass_load;
-  logic bypass_clock;
+  // The back half of the finish list compares against its own copy of the successor's finish
+  // tag. The copy is held inverted, so that synthesis keeps it apart from the first.
+  logic             successor_valid;
+  logic             bypass_load;
+  logic             bypass_clock;
+  logic [TAG_W-1:0] successor_finish;
+  logic [TAG_W-1:0] bypass_finish_inverted;
 
   assign successor_valid = pick_valid & succ_valid;
   assign bypass_load = srst | successor_valid;
@@ -144,13 +155,18 @@ module txs_selector
     .gclk    (bypass_clock)
   );
 
+  assign successor_finish = pick_finish + {{(TAG_W-INC_W){1'b0}}, succ_inc};
+
   always_ff @(posedge bypass_clock) begin
     bypass_start <= srst ? '0 : pick_finish;
-    bypass_finish <= srst ? '0 : pick_finish + {{(TAG_W-INC_W){1'b0}}, succ_inc};
+    bypass_finish <= srst ? '0 : successor_finish;
+    bypass_finish_inverted <= srst ? '1 : ~successor_finish;
     bypass_flow <= srst ? '0 : pick_flow;
     bypass_length <= srst ? '0 : succ_length;
     bypass_handle <= srst ? '0 : succ_handle;
   end
+
+  assign bypass_finish_back = ~bypass_finish_inverted;
 
   // VIRTUAL TIME
   logic [TAG_W-1:0] length_wide;
@@ -226,5 +242,20 @@ module txs_selector
   always_ff @(posedge select_clock) begin
     select_time <= srst ? '0 : select_next;
   end
+
+  // COMPARE COPIES
+  // The finish list's eligibility compares read two copies of the selection time, one for
+  // each half of the list. They are read only in A cycles, and an A cycle always follows a B
+  // cycle or the reset, so the copies load in every cycle and their clock comes straight from
+  // the tree, without the gate's delay. The back copy is held inverted, so that synthesis
+  // keeps it apart from the front copy.
+  logic [TAG_W-1:0] select_time_inverted;
+
+  always_ff @(posedge clk) begin
+    select_time_front <= srst ? '0 : select_next;
+    select_time_inverted <= srst ? '1 : ~select_next;
+  end
+
+  assign select_time_back = ~select_time_inverted;
 
 endmodule

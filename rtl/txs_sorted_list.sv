@@ -9,6 +9,7 @@ module txs_sorted_list
   input  logic                 bypass_valid,
   input  logic [TAG_W-1:0]     bypass_start,
   input  logic [TAG_W-1:0]     bypass_finish,
+  input  logic [TAG_W-1:0]     bypass_finish_back,    // copy for the back half's compares
   input  logic [FLOW_W-1:0]    bypass_flow,
   input  logic [LEN_W-1:0]     bypass_length,
   input  logic [HANDLE_W-1:0]  bypass_handle,
@@ -16,6 +17,7 @@ module txs_sorted_list
   input  logic                 head_valid,
   input  logic [TAG_W-1:0]     head_start,
   input  logic [TAG_W-1:0]     head_finish,
+  input  logic [TAG_W-1:0]     head_finish_back,      // copy for the back half's compares
   input  logic [FLOW_W-1:0]    head_flow,
   input  logic [LEN_W-1:0]     head_length,
   input  logic [HANDLE_W-1:0]  head_handle,
@@ -25,7 +27,10 @@ module txs_sorted_list
   input  logic                 remove_valid,
   input  logic [FLOW_W-1:0]    remove_flow,
   // SELECTION
-  input  logic [TAG_W-1:0]     select_time,
+  // Two copies of the selection time, one for the front half of the entries and the bypass,
+  // one for the back half.
+  input  logic [TAG_W-1:0]     select_time_front,
+  input  logic [TAG_W-1:0]     select_time_back,
   output logic                 found,
   output logic                 found_bypass,
   output logic [TAG_W-1:0]     found_finish,
@@ -82,7 +87,8 @@ module txs_sorted_list
 
   // PER-ENTRY COMPARES
   // The bypass and the new head each have their own compare, so no select sits in front of
-  // the finish-tag broadcast.
+  // the finish-tag broadcast. Each half of the list reads its own copy of the broadcast tags,
+  // which halves their fanout.
   logic             removing;
   logic [FLOWS-1:0] bypass_ahead;  // stays ahead of the bypass
   logic [FLOWS-1:0] head_ahead;    // stays ahead of the new head
@@ -94,14 +100,42 @@ module txs_sorted_list
   assign removing = remove_valid & ~srst;
 
   for (genvar i = 0; i < FLOWS; i++) begin : g_compare
-    entry_t current;
+    entry_t           current;
+    logic [TAG_W-1:0] select_time;
+    logic [TAG_W-1:0] bypass_tag;
+    logic [TAG_W-1:0] head_tag;
+    logic             before_bypass;
+    logic             before_head;
+    logic             started;
 
     assign current = entry[i];
     assign padded[i+1] = current;
     assign valid[i] = current.valid;
-    assign bypass_ahead[i] = current.valid & tag_le(current.finish, bypass_finish);
-    assign head_ahead[i] = current.valid & tag_le(current.finish, head_finish);
-    assign eligible[i] = current.valid & ~stale[i] & tag_le(current.start, select_time);
+    assign select_time = (i < FLOWS / 2) ? select_time_front : select_time_back;
+    assign bypass_tag = (i < FLOWS / 2) ? bypass_finish : bypass_finish_back;
+    assign head_tag = (i < FLOWS / 2) ? head_finish : head_finish_back;
+
+    txs_tag_compare u_bypass_compare (
+      .a  (current.finish),
+      .b  (bypass_tag),
+      .le (before_bypass)
+    );
+
+    txs_tag_compare u_head_compare (
+      .a  (current.finish),
+      .b  (head_tag),
+      .le (before_head)
+    );
+
+    txs_tag_compare u_start_compare (
+      .a  (current.start),
+      .b  (select_time),
+      .le (started)
+    );
+
+    assign bypass_ahead[i] = current.valid & before_bypass;
+    assign head_ahead[i] = current.valid & before_head;
+    assign eligible[i] = current.valid & ~stale[i] & started;
     assign match[i] = removing & current.valid & (current.flow == remove_flow);
     assign leaf_choice[i] = {current.finish, current.flow, current.length, current.handle};
   end
@@ -209,10 +243,17 @@ module txs_sorted_list
   // BYPASS AS A CANDIDATE
   // It goes after every entry with an equal finish tag, so it wins only when no eligible
   // entry stays ahead of it.
+  logic    bypass_started;
   logic    bypass_eligible;
   choice_t best;
 
-  assign bypass_eligible = bypass_valid & tag_le(bypass_start, select_time);
+  txs_tag_compare u_bypass_start_compare (
+    .a  (bypass_start),
+    .b  (select_time_front),
+    .le (bypass_started)
+  );
+
+  assign bypass_eligible = bypass_valid & bypass_started;
   assign found_bypass = bypass_eligible & ~|(eligible & bypass_ahead);
   assign best = node_choice[1];
   assign found = node_found[1] | found_bypass;

@@ -77,12 +77,20 @@ module txs_start_list
 
   for (genvar i = 0; i < FLOWS; i++) begin : g_compare
     entry_t current;
+    logic   before_waiting;
 
     assign current = entry[i];
     assign padded[i+1] = current;
     assign valid[i] = current.valid;
     assign start[i] = current.start;
-    assign ahead[i] = current.valid & tag_le(current.start, waiting.start);
+
+    txs_tag_compare u_compare (
+      .a  (current.start),
+      .b  (waiting.start),
+      .le (before_waiting)
+    );
+
+    assign ahead[i] = current.valid & before_waiting;
     assign match[i] = removing & current.valid & (current.flow == remove_flow);
   end
 

@@ -52,6 +52,7 @@ module txs_tag_unit
   output logic                 head_valid,
   output logic [TAG_W-1:0]     head_start,
   output logic [TAG_W-1:0]     head_finish,
+  output logic [TAG_W-1:0]     head_finish_back,   // copy for the finish list's back half
   output logic [FLOW_W-1:0]    head_flow,
   output logic [LEN_W-1:0]     head_length,
   output logic [HANDLE_W-1:0]  head_handle
@@ -248,11 +249,14 @@ module txs_tag_unit
   logic             start_at_vtime;
   logic             front_head;
   logic             head_clock;
+  logic [TAG_W-1:0] head_finish_next;
+  logic [TAG_W-1:0] head_finish_inverted;
 
   assign vtime_finish = vtime + TAG_W'(front_land_increment);
   assign last_finish = front_last_finish + TAG_W'(front_land_increment);
   assign start_at_vtime = front_expired | tag_le(front_last_finish, vtime);
   assign front_head = front_land & front_new_head;
+  assign head_finish_next = start_at_vtime ? vtime_finish : last_finish;
 
   always_ff @(posedge clk) begin
     if (srst) begin
@@ -269,20 +273,26 @@ module txs_tag_unit
     .gclk    (head_clock)
   );
 
+  // The finish tag has a second copy for the back half of the finish list's
+  // compares. It is held inverted, so that synthesis keeps it apart.
   always_ff @(posedge head_clock) begin
     if (srst) begin
-      head_start  <= '0;
-      head_finish <= '0;
-      head_flow   <= '0;
-      head_length <= '0;
-      head_handle <= '0;
+      head_start           <= '0;
+      head_finish          <= '0;
+      head_finish_inverted <= '1;
+      head_flow            <= '0;
+      head_length          <= '0;
+      head_handle          <= '0;
     end else begin
-      head_start  <= start_at_vtime ? vtime : front_last_finish;
-      head_finish <= start_at_vtime ? vtime_finish : last_finish;
-      head_flow   <= front_land_flow;
-      head_length <= front_land_length;
-      head_handle <= front_land_handle;
+      head_start           <= start_at_vtime ? vtime : front_last_finish;
+      head_finish          <= head_finish_next;
+      head_finish_inverted <= ~head_finish_next;
+      head_flow            <= front_land_flow;
+      head_length          <= front_land_length;
+      head_handle          <= front_land_handle;
     end
   end
+
+  assign head_finish_back = ~head_finish_inverted;
 
 endmodule
