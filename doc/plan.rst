@@ -435,9 +435,10 @@ own value through its shift mux.
 Floorplan and clocking
 ----------------------
 
-The die is a 1.6:1 rectangle, wider than tall, sized at the first
-synthesis for a utilization of 52%, counting standard cells and macros over
-the core area. The signal layers are M1 to M7, and M8 and M9 carry power.
+The die is a 1.6:1 rectangle, wider than tall, sized once for a utilization
+of 52%, counting standard cells and macros over the core area (section
+"Sizes and margins"). The signal layers are M1 to M7, and M8 and M9 carry
+power.
 
 - Queue banks ring the list in four groups of four, flush with the core edge:
   banks 0 to 7 along the north edge (NW, NE) and banks 8 to 15 along the south
@@ -505,13 +506,29 @@ in its second).
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-The first synthesis at FLOWS = 64 gave 90,031 cells, 16,850 of them flops,
-against a planned 50,000. The sizing rule therefore sets FLOWS to 48, the end
-of the accepted range nearest that figure. At 48 flows synthesis gives 69,001
-cells and 9,958 um2 of standard cells; with 5,914 um2 of macros at 52% the
-core is about 30,500 um2, which the floorplan rounds to rows and tracks as a
-core of 223.8 x 138.2 um and a die of 228.1 x 142.6 um. The finish list, start
-list and lookahead table hold most of the flops, so they take the centre.
+The planned size is about 77,500 cells at FLOWS = 48. The first estimate of
+50,000 cells did not count the lists' shift and compare logic; the figure
+was corrected from synthesis, with no logic added or removed to reach it.
+Cell counts are Yosys's standard cells at synthesis unless a stage is named:
+
+- FLOWS = 64, first RTL: 90,031 cells, 16,850 of them flops (run r01). The
+  sizing rule therefore sets FLOWS to 48, the end of the accepted range
+  nearest the estimate.
+- FLOWS = 48, first RTL: 69,001 cells (run r03).
+- FLOWS = 48, frozen RTL (commit dc3141a; the finish list entries hold
+  through their shift mux): 77,488 cells, 10,478.8 um2, and 79,426 cells in
+  the final database (run r09).
+- FLOWS = 48, with the selection-loop change (section "RTL freeze"): 76,966
+  cells, 10,433.8 um2 (run r11).
+
+The outline was derived once, from the frozen RTL at 52% utilization
+(standard cells and 5,913.7 um2 of macros over the core), rounded to whole
+rows and tracks, with a 2.16 um margin around the core for the pins: a core
+of 227.232 x 140.400 um (31,903 um2) and a die of 231.552 x 144.720 um
+(33,510 um2), 1.6:1. The floorplan takes these as fixed figures, so the
+outline does not move when the cell area does; the selection-loop change
+gives 51.24% at the floorplan (run r11). The finish list, start list and
+lookahead table hold most of the flops, so they take the centre.
 
 - Latency: an idle flow's descriptor is presented 9 or 10 cycles after its
   transfer, so 2 to 3 cycles of the 12-cycle limit are left for re-pipelining.
@@ -552,3 +569,22 @@ an RTL change needs a reason from a report, a review or a failing test, and
 the reason is recorded with the change. The outline follows from this RTL: a
 die of 231.552 x 144.720 um (33,510 um2) and a core of 227.232 x 140.400 um
 (31,903 um2).
+
+Changes after the freeze:
+
+- Commit 0933249, the selection loop. Reason: the sign-off setup report of
+  run r09, -97.6 ps at SS on 146 endpoints (TNS -3.90 ns), worst from
+  ``select_time`` through the finish list's eligibility compares to the pick
+  registers (the selector's A cycle), where each 24-bit modulo tag compare
+  was mapped as a ripple chain of about 17 gates. Change: each compare is a
+  grouped generate/propagate tree (``txs_tag_compare``: four groups of six
+  bits, then pairs) whose group and pair terms are kept through synthesis;
+  the finish list's front and back halves read their own copies of
+  ``select_time``, of the bypass entry's finish tag and of the new head's
+  finish tag, each second copy held inverted so that synthesis keeps the
+  two apart. The copies of ``select_time`` load in every cycle on the
+  ungated clock and are read only in A cycles, which always follow a B cycle
+  or the reset. Behaviour at the ports is unchanged. A proof that the
+  compare equals the modulo compare of section "Arithmetic" for every input runs
+  in CI (``make compare-proof``), and a bench assertion checks that every
+  copy equals its original wherever it is read. The outline stays as frozen.
