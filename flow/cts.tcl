@@ -5,6 +5,7 @@ read_constraints constraints/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
+set_placement_padding -global -left 1 -right 1
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -7,6 +7,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 set_dont_use $dont_use
 
+# PADDING
+# Legalization keeps a site free on each side of every cell, as global
+# placement does. On run r09 the cells abutted after legalization, and the
+# router's first pass found 14,508 end-of-line keep-outs between pin accesses
+# on M2.
+set_placement_padding -global -left 1 -right 1
+
 # GLOBAL PLACEMENT
 # The resizer leaves a net under case analysis alone, so scan_en would get
 # neither a port buffer nor a buffer tree, and its slew would reach the reset
@@ -47,7 +54,7 @@ report_tns -max >> $timing
 report_worst_slack -min >> $timing
 report_checks -path_delay max -corner ss -group_path_count 20 -format end >> $timing
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {fanout cap slew} -digits 3 >> $timing
-report_design_area > $reports/place_area.txt
+tee -quiet -file $reports/place_area.txt {report_design_area}
 
 # SLVT share, held to at most 28% of the cells
 set cells 0

@@ -5,6 +5,7 @@ read_constraints constraints/func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
+set_placement_padding -global -left 1 -right 1
 set_wire_rc -clock -layer M5
 
 # The clock trees are built, so the constraints are read again, as in the
@@ -278,9 +279,11 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_iterations 100
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
+lower_port_hold_budgets 20
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
 set_case_analysis 0 [get_ports scan_en]
+read_constraints_after_tree constraints/func.sdc
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -69,6 +69,12 @@ proc read_constraints {path} {
   if {$failed} {
     error "$path: $message"
   }
+  # FANOUT
+  # The flow's own fanout limit, not the specification's: on run r09 a
+  # finish list select net of 38 loads behind one BUFx10 passed the slew
+  # limit at SS by 0.1 ps and missed it at FF by 4 ps. Each repair_design
+  # splits such nets.
+  set_max_fanout 24 [current_design]
 }
 
 # After the clock tree the constraints are read again with propagated clocks
@@ -80,4 +86,28 @@ proc read_constraints_after_tree {path} {
   set ::clock_tree_built 1
   read_constraints $path
   set_propagated_clock [all_clocks]
+}
+
+# PORT HOLD MARGIN
+# A path from an input port to its first register has almost no logic, so its
+# hold slack follows the arrival of the register's clock against the
+# reference register's. On run r09 the route stage left scan_in[0]'s path at
+# its 10 ps hold margin and sign-off read -0.3 ps at FF in both modes, a
+# shift of 10.3 ps between the global route's estimate and extraction. For
+# the hold repair only, the inputs' minimum delays are lowered by twice that,
+# 20 ps, on top of the repair's own margin; the constraints are read again
+# afterwards. The margin is in ps, and the command units are left in ps.
+# The inputs of the register port and chain 7 count from
+# axi_clk, the rest from clk, as in the constraints.
+proc lower_port_hold_budgets {margin} {
+  set_cmd_units -time ps
+  set axi_inputs [get_ports {s_axi_* axi_rst_n scan_in[7]}]
+  set core_inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk axi_clk} || [string match s_axi_* $name] || $name in {axi_rst_n scan_in[7]}} continue
+    lappend core_inputs $port
+  }
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] $core_inputs
+  set_input_delay {*}[at_mean_arrival axi_clk] -min [expr {-$margin}] $axi_inputs
 }
