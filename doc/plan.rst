@@ -425,6 +425,9 @@ every flop, because SDFH has only QN.
 
 Clock gates (``txs_clock_gate``, ICGx1, test enable tied to ``scan_en``) gate
 groups of list entries, lookahead entries, pipeline registers and counters.
+The clock tree stage makes every gate an ICGx2 in SLVT, about 18 ps faster at
+SS, and takes one delay buffer out ahead of the ungated register tree so that
+both kinds of register move down together (clk insertion, run r09).
 The enable of each gate includes its domain's synchronous reset, so gated
 flops see the reset. A gate is clocked about 180 ps ahead of its registers,
 because each gate drives a subtree of its own, so an enable must come from

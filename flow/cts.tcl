@@ -42,6 +42,33 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 60
 repair_clock_nets
 
+# CLOCK GATES
+# Synthesis maps every gate to ICGx1 in RVT. As ICGx2 in SLVT a gate is about
+# 18 ps faster at SS, and its registers are clocked that much earlier. The
+# last delay buffer ahead of the ungated register tree is then taken out, so
+# that both kinds of register move down together.
+set gate_master [$db findMaster ICGx2_ASAP7_75t_SL]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gate_count
+  }
+}
+
+set register_root [[[$block findNet clk_regs] getFirstOutput] getInst]
+set feed [[$register_root findITerm A] getNet]
+set delay [[$feed getFirstOutput] getInst]
+if {![string match delaybuf_* [$delay getName]] || [llength [$feed getITerms]] != 2} {
+  error "no single delay buffer ahead of [$register_root getName]"
+}
+set upstream [[$delay findITerm A] getNet]
+[$register_root findITerm A] disconnect
+[$register_root findITerm A] connect $upstream
+odb::dbInst_destroy $delay
+odb::dbNet_destroy $feed
+puts "clock gates made ICGx2 SLVT: $gate_count, delay buffer ahead of [$register_root getName] removed"
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each memory gets a leaf buffer of its own beside its clock pin, driven from
 # the net that feeds the nearest leaf buffer below the net the pin came from.
