@@ -145,9 +145,46 @@ model:
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
+# TAG COMPARE PROOF
+# The compare tree is proved equal to the package's modulo compare for every
+# pair of tags. The self-test sticks bit 4 of its propagate run at 1 and
+# passes only when the same proof finds a counterexample there.
+.PHONY: compare-proof
+compare-proof:
+	@mkdir -p $(BUILD)/formal
+	yosys -q -l $(BUILD)/formal/tag_compare.log -s formal/tag_compare.ys
+	yosys -q -l $(BUILD)/formal/tag_compare_fault.log -s formal/tag_compare_fault.ys
+
+# COMPARE COPIES
+# The bench runs of design.json again, on the RTL with a check bound into the
+# selector: each copy of a broadcast tag equals its original where the finish
+# list reads it. A run passes on BENCH PASS with no BENCH FAIL, and only when
+# the check has compared tags in it.
+COPIES_DIR = $(BUILD)/copies_check
+.PHONY: copies-check
+copies-check:
+	@mkdir -p $(COPIES_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module doorway_txs_tb \
+	  --Mdir $(COPIES_DIR)/obj -o bench $(RTL_FILES) sim/*.sv tb/doorway_txs_tb.sv tb/doorway_txs_copies_check.sv \
+	  > $(COPIES_DIR)/build.log 2>&1 || { tail -40 $(COPIES_DIR)/build.log; exit 1; }
+	@runs=$$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	test -n "$$runs"; \
+	failed=0; \
+	while read -r plusargs; do \
+	  log=$(COPIES_DIR)/$$(echo $$plusargs | tr -d + | tr ' =' '_-').log; \
+	  $(COPIES_DIR)/obj/bench $$plusargs > $$log 2>&1 || true; \
+	  if ! grep -q '^BENCH FAIL' $$log && [ "$$(grep '^BENCH ' $$log | tail -1)" = "BENCH PASS" ] \
+	     && grep -q '^COPIES CHECKED [1-9]' $$log; then \
+	    echo "copies-check: $$plusargs passed, $$(grep -h '^COPIES CHECKED' $$log)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "copies-check: $$plusargs FAILED, see $$log"; \
+	  fi; \
+	done <<< "$$runs"; \
+	test $$failed -eq 0
+
 # CI
 # Every step runs, and the summary line counts them.
-CI_STEPS = model four-state function place early check-floorplan
+CI_STEPS = model compare-proof copies-check four-state function place early check-floorplan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -57,7 +57,7 @@ watchdog ends a run that stalls.
 +--------------------------+------------------------------------------------------------------------+
 | test=cases group 1       | cases halfshare, discards, random_1, full_list, expiry                 |
 +--------------------------+------------------------------------------------------------------------+
-| test=cases group 2       | cases random_2, random_3, random_4, positions                          |
+| test=cases group 2       | cases random_2, random_3, random_4, positions, near_tags               |
 +--------------------------+------------------------------------------------------------------------+
 | test=resets part=core    | rst_n at its minimum length in each cycle of a register access and of  |
 |                          | an enqueue, after random traffic; SLVERR during the sweep; the first   |
@@ -124,6 +124,20 @@ seen to fail once on a bad input.
 - ``make slvt-share`` fails when SLVT cells are more than 28% of the cells
   (taps, fill and decaps left out). A copy of the placed database with every
   fourth RVT cell swapped to SLVT failed at 30.32%.
+- ``make compare-proof`` proves with Yosys's SAT solver that the compare tree
+  (``txs_tag_compare``) equals the package's modulo compare ``tag_le`` for
+  every pair of 24-bit tags. Its self-test sticks bit 4 of the propagate run
+  at 1 and passes only when the same proof finds a counterexample
+  ("model found: FAIL!", a = 978f3c, b = 178f2f). The proof script run on an
+  RTL copy with that fault failed with "Called with -verify and proof did
+  fail!".
+- ``make copies-check`` runs every bench run of design.json on the RTL with
+  a checker bound into the selector: in every A cycle both copies of
+  ``select_time`` equal it, and the back copies of the bypass entry's and the
+  new head's finish tags equal their originals while those are valid. The
+  check is a target of its own, because sign-off's bench may not reach inside
+  the design. On an RTL copy whose inverted copy loaded from ``select_time``
+  it failed with "select_time_back 000000 differs from select_time 000071".
 - ``make utilization`` gives standard cells and macros over the core area and
   fails when the floorplan database is above 52%; later databases are
   reported with their growth over it. A copy of the floorplan with the core
@@ -132,8 +146,14 @@ seen to fail once on a bad input.
 Known gaps
 ----------
 
-The mutant check passes its bars (26 of 30 and 15 of 20 caught, run r03), and
-these survivors remain, each a place where a better test is still owed:
+The mutant check passes its bars (28 of 30 and 16 of 20 caught on commit
+a9bb7bf's RTL with the case near_tags, ``signoff run --only
+lock,design,bench,coverage,mutants``). The case near_tags keeps finish tags
+within about 100 of ``V``, so that new heads differ from listed entries only
+in their low bits at every list position from 1 to 40; it catches a stuck
+propagate term in the head compare of entry 19, which survived the other
+cases. These survivors remain, each a place where a better test is still
+owed:
 
 - bit 47 of the flow state write mask stuck at 0: the bit is in the unused
   field of the word, so no test can see it;

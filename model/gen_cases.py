@@ -1,4 +1,5 @@
 import argparse
+import bisect
 import math
 import pathlib
 import random
@@ -992,13 +993,96 @@ def expiry_aligned(result, first, second, background):
     return landed[first][5] and landed[second][3] == "head" and cycle == pick.cycle + 1 and listed
 
 
+# NEAR TAGS
+# Finish tags that differ only in bits 0 to 4 reach the lowest group of each
+# entry's compare tree. All flows but eight stay backlogged at a share of
+# 1/FLOWS with lengths of 0 and 1 byte, so every increment is 0 or about
+# FLOWS and the listed finish tags lie within about a hundred of V. The other
+# eight flows take a descriptor now and then, and each lands as a new head
+# among them. The case is kept only if, at every list position from 1 to
+# FLOWS - 8, some new head belongs ahead of the entry before that position
+# while the entry there has a finish tag that equals the head's above bit 4.
+# A compare at that position that takes such a pair the wrong way puts the
+# head in two places and loses an entry.
+
+LOW_GROUP = 32
+NEAR_SPORADIC = 8
+
+
+def low_bit_crossings(result):
+    # Replays the finish list at each new head's insertion, in the B cycle:
+    # the head picked in that cycle is still listed, and its successor joins
+    # after the insertion.
+    finish = {pick.descriptor: pick.finish for pick in result.picks}
+    picks = {pick.cycle: pick for pick in result.picks}
+    heads = {}
+    for event in result.events:
+        if event[0] == "insert":
+            heads.setdefault(event[1], []).append(event[2])
+    tags = []
+    crossings = {}
+    for cycle in sorted(set(heads) | set(picks)):
+        for descriptor in heads.get(cycle, []):
+            tag = finish[descriptor]
+            for place in range(1, len(tags)):
+                near = (tags[place] ^ tag) % (1 << model.TAG_BITS) < LOW_GROUP
+                if tags[place - 1] > tag and near:
+                    crossings[place] = crossings.get(place, 0) + 1
+            bisect.insort_right(tags, tag)
+        pick = picks.get(cycle)
+        if pick is not None:
+            tags.remove(pick.finish)
+            if pick.successor is not None:
+                bisect.insort_right(tags, finish[pick.successor])
+    return crossings
+
+
+def near_tags():
+    case = Case("near_tags")
+    rng = random.Random(3232)
+    flows = list(range(FLOWS))
+    rng.shuffle(flows)
+    backlogged = flows[NEAR_SPORADIC:]
+    sporadic = flows[:NEAR_SPORADIC]
+    weight = weight_for_share(1 / FLOWS)
+    for flow in flows:
+        case.weight(flow, weight)
+    handles = random_handles(rng, 2000)
+    clock = {flow: 0 for flow in backlogged}
+
+    def send(flow):
+        length = rng.randrange(2)
+        case.send(flow, length, handle=next(handles))
+        if flow in clock:
+            clock[flow] += length + 1
+
+    for flow in backlogged:
+        for _ in range(3):
+            send(flow)
+    case.stall_until = 2 * len(case.records) + 10
+    for index in range(600):
+        send(min(backlogged, key=lambda flow: (clock[flow], flow)))
+        if index % 4 == 3:
+            send(rng.choice(sporadic))
+    finish(case)
+
+    crossings = low_bit_crossings(case.result)
+    missing = [place for place in range(1, FLOWS - NEAR_SPORADIC + 1) if place not in crossings]
+    if missing:
+        raise SystemExit(f"near_tags: no new head crosses a near finish tag at list positions {missing}")
+    fewest = min(crossings[place] for place in range(1, FLOWS - NEAR_SPORADIC + 1))
+    print(f"  near_tags: new heads cross a finish tag equal above bit 4 at every list position up to "
+          f"{FLOWS - NEAR_SPORADIC}, at least {fewest} times at each")
+    return case
+
+
 # FILES
 
 def build_all():
     cases = [mixed_lengths(), drain(), hazards(), wrap(), half_share(), discards()]
     for settings in RANDOM_SETTINGS:
         cases.append(random_case(*settings))
-    cases += [full_list(), positions(), first_heads(), jump_slots(), expiry()]
+    cases += [full_list(), positions(), first_heads(), jump_slots(), expiry(), near_tags()]
     return cases
 
 

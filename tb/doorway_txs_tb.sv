@@ -1606,7 +1606,7 @@ module doorway_txs_tb;
     case (group)
       0: return "dr1_mixed,drain,hazards,wrap,first_heads,jumps";
       1: return "halfshare,discards,random_1,full_list,expiry";
-      default: return "random_2,random_3,random_4,positions";
+      default: return "random_2,random_3,random_4,positions,near_tags";
     endcase
   endfunction
 
