@@ -19,6 +19,14 @@ cases in ``tests/cases`` from fixed seeds; ``--check`` regenerates them and
 fails on any difference. ``model/test_model.py`` holds hand-computed checks of
 single rules.
 
+The generator can also ask the model what a fault in the tag expiry would
+change: a flow that is never marked expired, or one whose mark is cleared by
+every pick of any flow. The model then forms a head's ``S`` by the 24-bit
+modulo compare, as the RTL would, and skips its span checks. The committed
+cases come from the model without a fault. The case epochs is kept only if,
+for each of its sleeping flows, both faults in that flow alone change the
+dequeue order.
+
 A case file holds the register writes made before traffic, the enqueue
 records (gap and descriptor), the dequeue stall pattern and the expected
 dequeue records (cycle and descriptor). Traffic cycle 0 is a B cycle an even
@@ -55,7 +63,7 @@ watchdog ends a run that stalls.
 +--------------------------+------------------------------------------------------------------------+
 | test=cases group 0       | cases dr1_mixed, drain, hazards, wrap, first_heads, jumps              |
 +--------------------------+------------------------------------------------------------------------+
-| test=cases group 1       | cases halfshare, discards, random_1, full_list, expiry                 |
+| test=cases group 1       | cases halfshare, discards, random_1, full_list, expiry, epochs         |
 +--------------------------+------------------------------------------------------------------------+
 | test=cases group 2       | cases random_2, random_3, random_4, positions, near_tags               |
 +--------------------------+------------------------------------------------------------------------+
@@ -70,7 +78,8 @@ watchdog ends a run that stalls.
 | test=registers           | the register map, reserved addresses, SLVERR cases, strobes, RW1C,     |
 |                          | counters, a write and a read offered together                          |
 +--------------------------+------------------------------------------------------------------------+
-| test=flows               | full, disabled and out-of-range flows, one flow at every gap from 0 to |
+| test=flows               | full, disabled and out-of-range flows, every flow filled to 64 behind  |
+|                          | the held output with a 65th discarded, one flow at every gap from 0 to |
 |                          | 15, a flow drained at one descriptor a slot                            |
 +--------------------------+------------------------------------------------------------------------+
 | test=wrap                | largest length and weight with flows that sleep until their tags       |
@@ -146,34 +155,60 @@ seen to fail once on a bad input.
 Known gaps
 ----------
 
-The mutant check passes its bars (28 of 30 and 16 of 20 caught on commit
-a9bb7bf's RTL with the case near_tags, ``signoff run --only
-lock,design,bench,coverage,mutants``). The case near_tags keeps finish tags
-within about 100 of ``V``, so that new heads differ from listed entries only
-in their low bits at every list position from 1 to 40; it catches a stuck
-propagate term in the head compare of entry 19, which survived the other
-cases. These survivors remain, each a place where a better test is still
-owed:
+The mutant check catches 29 of 30 mutants over all modules and 19 of 20 in
+control logic (``signoff run --only lock,design,bench,coverage,mutants``, on
+the RTL of commit fc76c09). Four survivors of the run before it are now
+caught:
 
-- bit 47 of the flow state write mask stuck at 0: the bit is in the unused
-  field of the word, so no test can see it;
-- the landing-cycle age compare stuck at 0, and the epoch stamp or pick
-  condition of single flows forced: they move expiry by one update of ``V``,
-  which shows only in a narrow window of ``V`` that no case reaches;
-- the refill select of bank 10 stuck at 1: it adds reads of that bank that
-  nothing captures;
-- the reset term of ``core_ready`` stuck at 1, which delays SLVERR by a cycle
-  within the bench's allowance;
-- the full flag of flow 1 stuck at 0: only one flow is filled to 64 in the
-  cases and runs.
+==================================================  ====================  =================================
+mutant                                              caught by             how
+==================================================  ====================  =================================
+age compare of flow 15 stuck at 0 (never marked)    test=cases group 1    case epochs, second landing
+epoch stamp of flow 18 stuck at 1                   test=cases group 1    case epochs, second landing
+pick condition of flow 34 stuck at 1                test=cases group 1    case epochs, third landing
+full flag of flow 1 stuck at 0                      test=flows            every flow filled to 64
+==================================================  ====================  =================================
 
+Before the case epochs, the model with the matching fault in flow 15, 18 or
+34 sent the same order as without it in every case, as the RTL did.
+
+Two survivors remain:
+
+- Bit 47 of the flow state write mask stuck at 0 is equivalent. The bit lies
+  in the unused field (bits 63:36) of the flow state word, which no logic
+  reads, so its write mask cannot change any output. Sign-off cannot prove it,
+  because its proof cuts the memory out.
+- The reset term of ``core_ready`` stuck at 1 keeps ``core_ready`` high for
+  one more ``clk`` cycle after the core reset reaches the core. An access in
+  flight then gets its SLVERR one ``axi_clk`` cycle later, and no response
+  code changes. The interface page gives the edge at which the core reset
+  reaches the core (two ``clk`` edges after ``rst_n`` falls), which decides
+  between OKAY and SLVERR, but not the ``axi_clk`` edge at which the SLVERR
+  response is presented, so the bench checks the code and not the cycle. To
+  test this exactly, the page would have to give, counted from the ``clk``
+  edge at which ``rst_n`` is first sampled low, the first ``axi_clk`` edge at
+  which the register port answers SLVERR by itself, and the number of
+  ``axi_clk`` edges from there to ``s_axi_bvalid`` or ``s_axi_rvalid`` for an
+  access taken before it and for one taken after it.
+
+Other limits of the bench:
+
+- The bench allows up to 6 cycles after ``rst_n`` falls for an access to be
+  answered OKAY, since the specification measures "in flight" from the
+  synchronized reset and gives no response latency.
+- The queue banks' reads and writes are not compared with the model. The
+  bench sees only the block's ports, and sign-off's bench rules forbid
+  reaching inside the design, so an extra bank read whose data nothing uses
+  is not seen. A checker bound into the queue manager, run like the copies
+  check, could compare them.
+- The case epochs covers every flow but its four backlogged flows (0, 11, 21
+  and 42), whose expiry faults it does not test.
 - The sweep's F_last constant, if wrong by the same amount in every flow,
   shifts every tag and ``V`` equally and is not visible at the ports.
 - A wrong epoch stamp of one cycle shows only when a pick crosses an epoch
   boundary with a near-maximum jump and the flow's next head lands in a narrow
-  window of ``V`` several epochs later. No case hits it.
-- The bench allows up to 6 cycles after ``rst_n`` falls for an access to be
-  answered OKAY, since the specification measures "in flight" from the
-  synchronized reset.
+  window several epochs later. No case hits it on purpose.
 - Weight writes during traffic are not modelled, so the runs with them check
-  order, completeness and throughput rather than exact order.
+  order, completeness and throughput rather than exact order. The interface
+  leaves the order free for a descriptor whose weight read meets the write, so
+  an exact check would need writes placed away from every such read.

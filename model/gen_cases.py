@@ -993,6 +993,141 @@ def expiry_aligned(result, first, second, background):
     return landed[first][5] and landed[second][3] == "head" and cycle == pick.cycle + 1 and listed
 
 
+# EPOCHS
+# Four flows at the largest weight stay backlogged with lengths from 4,000
+# bytes to the largest, so V wraps 2^24 about every 60 slots and visits every
+# part of a wrap. Every other flow, also at the largest weight, sleeps and
+# comes back at least twice. It first sends one descriptor of the largest
+# length, so its F_last lies up to 2^21 ahead of V. Its second, also of the
+# largest length, lands when V is between 2^23 and 2^24 - 3,000,000 past that
+# F_last, where only the expired mark keeps the modulo compare from putting
+# S far ahead of V. Its third, a short one, lands in a V that is a whole wrap
+# or more past the second pick and still below the second's F_last modulo
+# 2^24. The age has wrapped below 4 there, so only the mark kept since it was
+# set gives S = V.
+#
+# Each landing is tried at the end of the records built so far, with a few
+# heavy descriptors behind it, and put off to a later slot while V is short of
+# the window. A landing is kept only if the model with the matching expiry
+# fault in that flow alone sends another order. The whole case is then
+# checked once more with each flow's faults.
+
+EPOCH_HEAVY = (0, 11, 21, 42)
+EPOCH_VISIBLE = 3_000_000   # S at least this far ahead of V under the fault
+EPOCH_MARGIN = 400_000      # the third landing's S at least this far ahead
+EPOCH_STEP = 700_000        # V per heavy descriptor, a little above the mean
+EPOCH_PREPARED = 1_000_000  # least F_last - V after a pick that the third needs
+EPOCH_HEAVY_SHORTEST = 4000 # spreads the heavy start tags, so V visits every part of a wrap
+EPOCH_TRIES = 3
+EPOCH_INDEX_LIMIT = 1200
+
+
+def epoch_window(stage, pick, virtual):
+    # 0 inside the stage's window, else how far V still has to go
+    wrap = 1 << model.TAG_BITS
+    if stage == "second":
+        distance = virtual - pick.finish
+        low, high = model.TAG_HALF, wrap - EPOCH_VISIBLE
+    else:
+        distance = virtual - pick.v_after
+        low, high = 0, pick.finish - pick.v_after - EPOCH_MARGIN
+        if distance < wrap:
+            return wrap - distance
+    offset = distance % wrap
+    if distance >= model.TAG_HALF and low <= offset < high:
+        return 0
+    return (low - offset) % wrap
+
+
+def epoch_fault(stage, flow):
+    kind = model.NEVER_MARKED if stage == "second" else model.CLEARED_BY_ANY_PICK
+    return kind, frozenset([flow])
+
+
+def epochs():
+    case = Case("epochs")
+    rng = random.Random(1616)
+    heavy = [flow for flow in EPOCH_HEAVY if flow < FLOWS]
+    sleepers = [flow for flow in range(FLOWS) if flow not in heavy]
+    for flow in range(FLOWS):
+        case.weight(flow, model.MAX_WEIGHT)
+    handles = random_handles(rng, 4000)
+    for _ in range(10):
+        for flow in heavy:
+            case.send(flow, model.MAX_LENGTH, handle=next(handles))
+    case.stall_until = 2 * len(case.records) + 10
+    rng.shuffle(sleepers)
+    waiting = list(sleepers)
+    pending = []   # [first heavy index to try, flow, stage, tries]
+    index = 0
+    while waiting or pending:
+        if index > EPOCH_INDEX_LIMIT:
+            raise SystemExit(f"epochs: flows {sorted(entry[1] for entry in pending)} never reach their windows")
+        case.send(heavy[index % len(heavy)], rng.randrange(EPOCH_HEAVY_SHORTEST, model.MAX_LENGTH + 1),
+                  handle=next(handles))
+        index += 1
+        if waiting and index % 3 == 0:
+            flow = waiting.pop()
+            case.send(flow, model.MAX_LENGTH, handle=next(handles))
+            pending.append([index + 10, flow, "second", 0])
+            continue
+        due = [entry for entry in pending if entry[0] <= index]
+        if not due:
+            continue
+        entry = min(due)
+        _, flow, stage, tries = entry
+        kept = list(case.records)
+        kept_handle = case.handle
+        length = rng.randrange(64) if stage == "third" else model.MAX_LENGTH
+        descriptor = case.send(flow, length, handle=next(handles))
+        trial = list(case.records)
+        for extra in range(6):
+            trial.append((0, model.pack(heavy[(index + extra) % len(heavy)], model.MAX_LENGTH, (1 << 18) - 1 - extra)))
+        result = model.simulate(trial, case.stall_until, case.ready_mask, case.writes, FLOWS)
+        head = next(event for event in result.events if event[0] == "head" and event[2] == descriptor)
+        pick = [pick for pick in result.picks if pick.flow == flow and pick.cycle < head[1]][-1]
+
+        # RESTART
+        # A flow that keeps missing its window, or whose last F_last is too
+        # close to V for the third landing, takes a long descriptor as its
+        # new reference and tries again from there.
+        if tries >= EPOCH_TRIES or (stage == "third" and pick.finish - pick.v_after < EPOCH_PREPARED):
+            case.records[-1] = (0, model.pack(flow, model.MAX_LENGTH, model.unpack(descriptor)[2]))
+            entry[0] = index + 10
+            entry[3] = 0
+            continue
+
+        to_go = epoch_window(stage, pick, head[3])
+        missed = to_go > model.TAG_HALF
+        if to_go == 0:
+            faulty = model.simulate(trial, case.stall_until, case.ready_mask, case.writes, FLOWS,
+                                    expiry_fault=epoch_fault(stage, flow))
+            if faulty.dequeues == result.dequeues:
+                to_go = 4 * EPOCH_STEP
+                missed = True
+        if to_go:
+            case.records = kept
+            case.handle = kept_handle
+            entry[0] = index + max(1, to_go // EPOCH_STEP)
+            entry[3] = tries + int(missed)
+            continue
+        pending.remove(entry)
+        if stage == "second":
+            pending.append([index + 10, flow, "third", 0])
+    finish(case, backlog=False)
+
+    for stage in ("second", "third"):
+        blind = [flow for flow in sleepers
+                 if model.simulate(case.records, case.stall_until, case.ready_mask, case.writes, FLOWS,
+                                   expiry_fault=epoch_fault(stage, flow)).dequeues == case.result.dequeues]
+        if blind:
+            raise SystemExit(f"epochs: an expiry fault of flows {sorted(blind)} leaves the output unchanged")
+    wraps = max(pick.v_after for pick in case.result.picks) >> model.TAG_BITS
+    print(f"  epochs: V wraps 2^24 {wraps} times; in each of {len(sleepers)} flows a mark that is never set, "
+          f"and one cleared by any pick, change the output")
+    return case
+
+
 # NEAR TAGS
 # Finish tags that differ only in bits 0 to 4 reach the lowest group of each
 # entry's compare tree. All flows but eight stay backlogged at a share of
@@ -1082,7 +1217,7 @@ def build_all():
     cases = [mixed_lengths(), drain(), hazards(), wrap(), half_share(), discards()]
     for settings in RANDOM_SETTINGS:
         cases.append(random_case(*settings))
-    cases += [full_list(), positions(), first_heads(), jump_slots(), expiry(), near_tags()]
+    cases += [full_list(), positions(), first_heads(), jump_slots(), expiry(), epochs(), near_tags()]
     return cases
 
 

@@ -123,8 +123,21 @@ def deq_ready(cycle, stall_until, ready_mask):
     return bool((ready_mask >> (cycle % 64)) & 1)
 
 
+# Faults of the tag expiry that a case can be asked to show: flows that are
+# never marked expired, and flows whose mark is cleared by every pick.
+NEVER_MARKED = "never_marked"
+CLEARED_BY_ANY_PICK = "cleared_by_any_pick"
+
+
+def modulo_start(virtual, last_finish):
+    # max(V, F_last) by the modulo compare, as the RTL forms it for a flow
+    # that is not marked. It equals the true maximum while the span holds.
+    ahead = (last_finish - virtual) % (1 << TAG_BITS)
+    return virtual if ahead == 0 or ahead > TAG_HALF else virtual + ahead
+
+
 def simulate(records, stall_until=0, ready_mask=ALL_READY, writes=(), flows=64, limit=200_000,
-             initial_finish=None):
+             initial_finish=None, expiry_fault=None):
     config = Config(flows)
     for address, data in writes:
         config.write(address, data)
@@ -137,6 +150,10 @@ def simulate(records, stall_until=0, ready_mask=ALL_READY, writes=(), flows=64, 
     # F_last as the sweep leaves it, zero unless a case asks what a faulty
     # sweep would change.
     last_finish = list(initial_finish) if initial_finish else [0] * 64
+    # An expiry fault turns off the span checks, because the tags it forms
+    # break them by design.
+    fault_kind, fault_flows = expiry_fault if expiry_fault else (None, frozenset())
+    checked = expiry_fault is None
     epoch = [0] * 64
     expired = [False] * 64
     lookahead = [[None, None] for _ in range(64)]
@@ -196,7 +213,8 @@ def simulate(records, stall_until=0, ready_mask=ALL_READY, writes=(), flows=64, 
         # Expiry marks come from V at the start of the cycle and are kept from
         # the next cycle on; a landing also tests V of its own cycle.
         marks = [flow for flow in range(flows)
-                 if ((virtual >> EPOCH_SHIFT) - epoch[flow]) % EPOCHS >= EPOCH_LIMIT]
+                 if ((virtual >> EPOCH_SHIFT) - epoch[flow]) % EPOCHS >= EPOCH_LIMIT
+                 and not (fault_kind == NEVER_MARKED and flow in fault_flows)]
         picked_flow = None
         transfer = offer_from is not None and cycle >= offer_from and enq_ready
         ready = deq_ready(cycle, stall_until, ready_mask)
@@ -261,15 +279,18 @@ def simulate(records, stall_until=0, ready_mask=ALL_READY, writes=(), flows=64, 
                 if not listed[flow]:
                     distance = ((virtual >> EPOCH_SHIFT) - epoch[flow]) % EPOCHS
                     was_expired = expired[flow] or distance >= EPOCH_LIMIT
+                    if fault_kind == NEVER_MARKED and flow in fault_flows:
+                        was_expired = False
                     if was_expired:
-                        if last_finish[flow] > virtual:
+                        if checked and last_finish[flow] > virtual:
                             raise ModelError(f"cycle {cycle}: expired flow {flow} is ahead of V")
                         start = virtual
                     else:
-                        if abs(virtual - last_finish[flow]) >= TAG_HALF:
+                        if checked and abs(virtual - last_finish[flow]) >= TAG_HALF:
                             raise SpanError(f"cycle {cycle}: F_last of flow {flow} is "
                                             f"{virtual - last_finish[flow]} from V")
-                        start = max(virtual, last_finish[flow])
+                        start = modulo_start(virtual, last_finish[flow])
+                    events.append(("head", cycle, descriptor, virtual, last_finish[flow], was_expired))
                     pending_insert.append(Head(flow, descriptor, length, start, start + inc))
                     listed[flow] = True
                     new_heads += 1
@@ -304,6 +325,9 @@ def simulate(records, stall_until=0, ready_mask=ALL_READY, writes=(), flows=64, 
                 epoch[flow] = (virtual >> EPOCH_SHIFT) % EPOCHS
                 expired[flow] = False
                 picked_flow = flow
+                if fault_kind == CLEARED_BY_ANY_PICK:
+                    for other in fault_flows:
+                        expired[other] = False
                 loaded = head.descriptor
                 if lookahead[flow][0] is not None:
                     descriptor, inc = lookahead[flow][0]
@@ -330,7 +354,7 @@ def simulate(records, stall_until=0, ready_mask=ALL_READY, writes=(), flows=64, 
                 if new_head is not successor:
                     events.append(("insert", cycle, new_head.descriptor))
             pending_insert = []
-            if picked_flow is not None:
+            if picked_flow is not None and checked:
                 check_span(cycle)
 
             # E1
@@ -369,8 +393,11 @@ def simulate(records, stall_until=0, ready_mask=ALL_READY, writes=(), flows=64, 
 
         # TAG EXPIRY
         for flow in marks:
-            if flow != picked_flow:
-                expired[flow] = True
+            if flow == picked_flow:
+                continue
+            if picked_flow is not None and fault_kind == CLEARED_BY_ANY_PICK and flow in fault_flows:
+                continue
+            expired[flow] = True
 
         backlogged = sum(1 for flow in range(flows) if count[flow] >= 2)
         most_backlogged = max(most_backlogged, backlogged)

@@ -1605,7 +1605,7 @@ module doorway_txs_tb;
   function automatic string case_group(input int group);
     case (group)
       0: return "dr1_mixed,drain,hazards,wrap,first_heads,jumps";
-      1: return "halfshare,discards,random_1,full_list,expiry";
+      1: return "halfshare,discards,random_1,full_list,expiry,epochs";
       default: return "random_2,random_3,random_4,positions,near_tags";
     endcase
   endfunction
@@ -2260,6 +2260,26 @@ module doorway_txs_tb;
     wait_list_taken(50);
     sink_mode = SINK_READY;
     drain(600);
+    check_quiet_registers();
+    reg_write(REG_DISCARD_FLAGS, 32'h7);
+
+    // EVERY FLOW FULL
+    // Two descriptors of flow 27, filled above, take the held output. Every other flow then takes 64 and discards a
+    // 65th, so each flow's full state is seen once.
+    sink_mode = SINK_STOP;
+    list_start();
+    list_push(make_desc(27, 64), 0, 1'b0);
+    list_push(make_desc(27, 64), 0, 1'b0);
+    wait_list_taken(100);
+    tick(30);
+    for (int i = 0; i < 65; i++)
+      for (int f = 0; f < flows; f++)
+        if (f != 27) list_push(make_desc(f, random_length(MIX_ANY)), 0, i == 64);
+    wait_list_taken(2 * 65 * flows + 100);
+    tick(10);
+    reg_check(REG_DISCARD_COUNT);
+    sink_mode = SINK_READY;
+    drain(2 * 65 * flows + 400);
     check_quiet_registers();
     reg_write(REG_DISCARD_FLAGS, 32'h7);
 
