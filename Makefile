@@ -85,16 +85,15 @@ route: stitch
 	  $(STAGE_ENV) $(OPENROAD) flow/route.tcl)
 
 # ECO
-# The last violations after extraction are repaired on the routed database;
-# only new and resized cells move, and the nets of the changed cells and of
-# their neighbours are routed again and extracted. It writes eco.odb beside
-# route.odb; finish takes route.odb until an ECO run has routed clean.
+# The last violations after extraction are repaired on the routed database.
+# Only new and resized cells move, only the nets whose pins changed are
+# routed again, and the result is extracted. finish takes its database.
 eco: route
 	$(call stage,eco,$(BUILD)/eco.odb,$(BUILD)/route.odb $(BUILD)/route.spef $(SETUP) flow/eco.tcl constraints/func.sdc,$(THREADS),\
 	  $(STAGE_ENV) $(OPENROAD) flow/eco.tcl)
 
-finish: route
-	$(call stage,finish,$(BUILD)/final.odb,$(BUILD)/route.odb $(SETUP) flow/finish.tcl,$(THREADS),\
+finish: eco
+	$(call stage,finish,$(BUILD)/final.odb,$(BUILD)/eco.odb $(SETUP) flow/finish.tcl,$(THREADS),\
 	  $(STAGE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)
 
 # GDS
@@ -225,7 +224,7 @@ scan-flush-self-test:
 # The clock tree is measured at both corners, one corner a session, and both
 # reports are written before the target fails.
 CLOCK_TREE_DB ?= $(BUILD)/final.odb
-CLOCK_TREE_SPEF ?= $(BUILD)/route.spef
+CLOCK_TREE_SPEF ?= $(BUILD)/eco.spef
 .PHONY: clock-tree slvt-share utilization
 clock-tree:
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports

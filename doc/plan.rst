@@ -492,19 +492,19 @@ SRAM clock pins included, at every corner.
   that.
 
 After routing and extraction, an ECO stage works on the routed database
-with its extracted parasitics: slew and capacitance within a 10% margin of
-their limits, the last setup misses by sizing, threshold and pin swaps
-alone, and hold by buffers. Every cell that the repair leaves alone is
-locked while the new and resized cells are legalized, so no routed cell
-moves. The nets of the changed cells and of their neighbours (two microns
-and one row around them) lose their wires and are routed again; a pin that
-the router still finds without access has its neighbourhood's nets routed
-again too. The result is extracted once more. The stage runs as ``make eco``
-and is not yet part of the chain to the final database, which still takes the
-route stage's database: no ECO run has yet routed to the end (run r08 stopped
-on a pin without access; run r10 rerouted about 2,000 nets, left 15,878
-violations after the router's first pass over the whole die, and was stopped
-in its second).
+with its extracted parasitics, and the final database is made from its
+result. It repairs slew and capacitance within a 10% margin of their limits,
+then setup first by threshold swaps alone, which keep every cell's layout
+and therefore every wire, then what is left by sizing and pin swaps, and
+hold by buffers. Every cell that the repair leaves alone is locked while the
+new and resized cells are legalized, so no routed cell moves. Only the nets
+with a pin that is new, gone, moved to another net or on a changed cell lose
+their wires and are routed again; when no such net exists, the router does
+not run. A pin that the router finds without access (DRT-1231) has its net
+routed again too. The result is extracted once more. The detailed router
+visits the whole die however few nets change: on r09's database a pass over
+232 changed nets took as long and as much memory (about 32 GB) as a pass of
+the full route, so threshold swaps come first.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~

@@ -28,215 +28,153 @@ report_tns -min >> $timing
 report_check_types -max_slew -max_capacitance -violators >> $timing
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# Each net's connections and each instance's layout and place, so that the
-# nets and cells that the repair touches can be found afterwards. The three
+# PINS BEFORE THE EDITS
+# Each signal pin with its net and its cell's layout and place. The three
 # threshold flavours of a cell share one layout, so a threshold swap changes
 # neither wires nor pin access.
-proc layout_of {master} {
-  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} name
-  return $name
-}
-proc snapshot_nets {} {
-  set nets {}
-  foreach net [$::block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lassign [$inst getLocation] x y
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [layout_of [$inst getMaster]] $x $y"
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return $nets
-}
-proc snapshot_insts {} {
-  set insts {}
+proc pin_states {} {
+  set states [dict create]
   foreach inst [$::block getInsts] {
-    dict set insts [$inst getName] [list [layout_of [$inst getMaster]] {*}[$inst getLocation]]
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} layout
+    set cell [list $layout {*}[$inst getLocation] [$inst getOrient]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set states [list [$inst getName] [[$iterm getMTerm] getName]] [list [$net getName] {*}$cell]
+    }
   }
-  return $insts
+  return $states
 }
-set nets_before [snapshot_nets]
-set insts_before [snapshot_insts]
+set pins_before [pin_states]
 
 # REPAIR
 # The last violations after extraction: slew and capacitance within a 10%
 # margin of their limits (the sign-off extraction reads a few pins slower
-# than the flow's), setup in the functional mode, then
-# hold with scan enable free and the hold delay cells allowed, as in the
-# route stage. Setup is repaired by sizing, threshold swaps and pin swaps
-# alone: on a routed database with extracted wires the resizer's buffer
-# moves have no wire estimate (and its buffer removal stopped with a fault on
-# run r06's). Hold buffers are inserted; the placement is legalized and the
-# global route updated for the nets that change.
-global_route -start_incremental
+# than the flow's), setup in the functional mode, then hold with scan enable
+# free and the hold delay cells allowed, as in the route stage. Setup is
+# repaired first by threshold swaps alone, which keep every cell's layout, so
+# that no wire changes. What is left is repaired by sizing and pin swaps: on
+# a routed database with extracted wires the resizer's buffer moves have no
+# wire estimate (and its buffer removal stopped with a fault on run r06's).
+# Hold buffers are inserted.
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -max_iterations 50 -match_cell_footprint -skip_pin_swap -skip_buffering \
+  -skip_buffer_removal -skip_gate_cloning
 repair_timing -setup -repair_tns 100 -max_iterations 50 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
-repair_timing -hold -hold_margin 0.005 -max_buffer_percent 2
+lower_port_hold_budgets 20
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 set_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
-set_case_analysis 0 [get_ports scan_en]
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_cmd_units -time ns -capacitance fF
 
-# Only the new and resized cells are legalized: every other cell is locked
-# for the detailed placement and gets its own status back after it, so that
-# no routed cell moves.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $insts_before $name]} continue
-  if {[lindex [dict get $insts_before $name] 0] ne [layout_of [$inst getMaster]]} continue
-  set status [$inst getPlacementStatus]
-  if {$status in {PLACED}} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# CHANGED CELLS AND NETS
+# A cell is changed when it is new or its layout or place differs. A net is
+# changed when one of its pins is new, gone, moved to another net or on a
+# changed cell.
+set pins_after [pin_states]
+set changed_cells [dict create]
+set changed_nets [dict create]
+dict for {pin after} $pins_after {
+  set before {}
+  if {[dict exists $pins_before $pin]} {
+    set before [dict get $pins_before $pin]
+  }
+  if {$before eq $after} continue
+  dict set changed_nets [lindex $after 0] 1
+  if {$before ne {}} {
+    dict set changed_nets [lindex $before 0] 1
+  }
+  if {[lrange $before 1 end] ne [lrange $after 1 end]} {
+    dict set changed_cells [lindex $pin 0] 1
   }
 }
+dict for {pin before} $pins_before {
+  if {![dict exists $pins_after $pin]} {
+    dict set changed_nets [lindex $before 0] 1
+  }
+}
+
+# LEGALIZATION
+# Only the changed cells are legalized: every other cell is locked for the
+# detailed placement and gets its own status back after it, so that no
+# routed cell moves.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $changed_cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
-foreach inst $held {
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# REROUTE
-# A cell that is new, resized or moved is changed (a threshold swap alone
-# is not). A net whose connections, or whose cells' masters or places,
-# changed loses its wires, and so do the nets of every cell within two
-# microns and one row of a changed cell (old and new place): a neighbour's
-# pin can lose its access to the wires that stay.
-set insts_after [snapshot_insts]
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [dict get $insts_after $name]} continue
-  lappend changed $inst
-}
-set boxes {}
-set halo_x [expr {round(2.0 * $dbu)}]
-set halo_y [expr {round(0.27 * $dbu)}]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set w [expr {[$box xMax] - [$box xMin]}]
-  set h [expr {[$box yMax] - [$box yMin]}]
-  set places [list [list [$box xMin] [$box yMin]]]
-  set name [$inst getName]
-  if {[dict exists $insts_before $name]} {
-    lappend places [lrange [dict get $insts_before $name] 1 2]
-  }
-  foreach place $places {
-    lassign $place x y
-    lappend boxes [list [expr {$x - $halo_x}] [expr {$y - $halo_y}] [expr {$x + $w + $halo_x}] [expr {$y + $h + $halo_y}]]
-  }
-}
-# Instances by bins of 5 um, for the neighbour search.
-set bin [expr {5 * $dbu}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-      dict lappend bins "$bx,$by" $inst
-    }
-  }
-}
-set neighbours [dict create]
-foreach inst $changed {
-  dict set neighbours [$inst getName] $inst
-}
-foreach area $boxes {
-  lassign $area x0 y0 x1 y1
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $bins "$bx,$by"]} continue
-      foreach inst [dict get $bins "$bx,$by"] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-        dict set neighbours [$inst getName] $inst
-      }
-    }
-  }
-}
-set nets_after [snapshot_nets]
-set reroute [dict create]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name]} continue
-  dict set reroute $name $net
-}
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-      dict set reroute [$net getName] $net
-    }
-  }
-}
-set rerouted 0
-dict for {name net} $reroute {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
-}
-puts "cells changed: [llength $changed], with neighbours: [dict size $neighbours]"
-puts "nets to route again: $rerouted"
-
-# A pin without an access point (DRT-1231) stops the router; that cell's
-# nets and those of its neighbours lose their wires too, and the router runs
-# again, five times at most.
-proc reroute_around {inst_name} {
-  set inst [$::block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "no instance $inst_name"
-  }
-  set box [$inst getBBox]
-  set halo [expr {round(2.0 * $::dbu)}]
-  set x0 [expr {[$box xMin] - $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
-  set count 0
-  foreach other [$::block getInsts] {
-    set b [$other getBBox]
-    if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+# ROUTING OF CHANGED NETS
+# The given nets lose their wires, the global router gives them guides and
+# the detailed router connects them among the wires that stay. The global
+# route runs after the edits rather than around them, because
+# global_route -end_incremental removes the wires of every net that it saw
+# change, threshold swaps included (655 nets on run r09's database, of which
+# 221 had changed). A plain global_route routes only the nets without wires.
+# A pin without an access point (DRT-1231) stops the detailed router. On the
+# routed databases of runs r06 and r09 this hit the scan enable pin of a flop
+# whose net no edit had touched. The net of such a pin then loses its wires
+# too, and both routers run again, five times at most.
+proc route_nets {nets} {
+  set routed 0
+  set attempts 0
+  while {true} {
+    set removed 0
+    foreach net $nets {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        incr count
+        incr removed
       }
     }
+    incr routed [llength $nets]
+    puts "nets to route: [llength $nets], wires removed: $removed"
+    global_route -congestion_report_file $::reports/eco_congestion.rpt
+    if {![catch {tee -variable route_log {detailed_route -output_drc $::reports/eco_drc.rpt -verbose 1}} message]} {
+      return $routed
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/([^/ ]+) does not have access point} $route_log]
+    if {[incr attempts] > 5 || $pins eq ""} {
+      error "detailed routing after the ECO stopped: $message"
+    }
+    set nets {}
+    foreach {match inst_name pin} $pins {
+      set net [[[$::block findInst $inst_name] findITerm $pin] getNet]
+      puts "pin without access: $inst_name/$pin, net [$net getName]"
+      lappend nets $net
+    }
   }
-  puts "routing again around $inst_name: $count more nets"
-  return $count
 }
-set attempts 0
-while {[catch {tee -variable route_log {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1}} message]} {
-  incr attempts
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $route_log]
-  if {$attempts > 5 || $pins eq ""} {
-    error "detailed routing after the ECO stopped: $message"
+
+set nets {}
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend nets $net
   }
-  foreach {match inst_name} $pins {
-    incr rerouted [reroute_around $inst_name]
-  }
+}
+puts "cells changed: [dict size $changed_cells], nets changed: [llength $nets]"
+set routed 0
+if {[llength $nets]} {
+  set routed [route_nets $nets]
 }
 
 set markers [$block findMarkerCategory DRC]
 set violations [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 set antenna_nets [check_antennas -report_file $reports/eco_antennas.txt]
 set report [open $reports/eco_checks.txt w]
-puts $report "cells changed       [llength $changed]"
-puts $report "cells beside them   [expr {[dict size $neighbours] - [llength $changed]}]"
-puts $report "nets routed again   $rerouted"
+puts $report "cells changed       [dict size $changed_cells]"
+puts $report "nets routed again   $routed"
 puts $report "router violations   $violations"
 puts $report "antenna nets        $antenna_nets"
 puts $report "routed              [expr {[design_is_routed] ? "yes" : "no"}]"
