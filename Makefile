@@ -267,3 +267,21 @@ signoff: gds
 signoff-run:
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) \
 	  2>&1 | tee $(BUILD)/logs/signoff-$$(date +%Y%m%d-%H%M%S).log
+
+# HAND-OFF VIEWS
+# The views of the final database for chip integration, each view or corner
+# in an OpenROAD session of its own. The IR-drop report is copied from the
+# sign-off run when that run read the same database.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_SESSIONS = physical sdc-func sdc-shift timing-func-ss timing-func-ff timing-shift-ss timing-shift-ff \
+                   liberty-func-ss liberty-func-tt liberty-func-ff index
+.PHONY: handoff
+handoff:
+	@mkdir -p $(BUILD)/logs $(HANDOFF)
+	@failed=0; \
+	for session in $(HANDOFF_SESSIONS); do \
+	  $(STAGE_ENV) SESSION=$$session HANDOFF=$(HANDOFF) DESIGN=$(DESIGN) DB=$(BUILD)/final.odb GDS=$(BUILD)/final.gds \
+	    NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/eco.spef IR=$(SIGNOFF_OUT)/ir \
+	    $(OPENROAD) scripts/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff-$$session-$$(date +%Y%m%d-%H%M%S).log || failed=1; \
+	done; \
+	test $$failed -eq 0
