@@ -247,6 +247,17 @@ utilization:
 	DB=$(UTILIZATION_DB) FLOORPLAN_DB=$(BUILD)/floorplan.odb REPORT=$(BUILD)/reports/utilization.txt \
 	  $(OPENROAD) scripts/utilization.tcl 2>&1 | tee $(BUILD)/logs/utilization-$$(date +%Y%m%d-%H%M%S).log
 
+# UNMOVED SHARE
+# The share of a start database's standard cells that a later database keeps
+# at the same location and orientation, at least 97% for an ECO. Both
+# databases are named: START_DB=... DB=...
+.PHONY: unmoved-share
+unmoved-share:
+	@test -n "$(START_DB)" && test -n "$(DB)" || { echo "unmoved-share: give START_DB and DB"; exit 1; }
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	START_DB=$(START_DB) DB=$(DB) REPORT=$(BUILD)/reports/unmoved_share.txt $(OPENROAD) scripts/unmoved_share.tcl \
+	  2>&1 | tee $(BUILD)/logs/unmoved-share-$$(date +%Y%m%d-%H%M%S).log
+
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command on its results, and the
 # project's own scripts. Every step runs, and the summary line counts them.

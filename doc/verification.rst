@@ -147,6 +147,12 @@ seen to fail once on a bad input.
   check is a target of its own, because sign-off's bench may not reach inside
   the design. On an RTL copy whose inverted copy loaded from ``select_time``
   it failed with "select_time_back 000000 differs from select_time 000071".
+- ``make unmoved-share START_DB=... DB=...`` counts the start database's
+  standard cells (taps, end caps, fillers and decaps left out) that the other
+  database keeps at the same location and orientation, and fails below 97%.
+  From r09's final database to a copy with every 25th cell moved one site,
+  it failed with "FAIL: unmoved share 96.00% is below 97.0%"; from r09's
+  route database to its final one it gave 100.00%.
 - ``make utilization`` gives standard cells and macros over the core area and
   fails when the floorplan database is above 52%; later databases are
   reported with their growth over it. A copy of the floorplan with the core
