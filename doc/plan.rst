@@ -496,7 +496,8 @@ with its extracted parasitics, and the final database is made from its
 result. It repairs slew and capacitance within a 10% margin of their limits,
 then setup first by threshold swaps alone, which keep every cell's layout
 and therefore every wire, then what is left by sizing and pin swaps, and
-hold by buffers. Every cell that the repair leaves alone is locked while the
+hold by buffers where the extracted slack is negative. No margin is added
+there, because the extracted wires give sign-off's own figures. Every cell that the repair leaves alone is locked while the
 new and resized cells are legalized, so no routed cell moves. Only the nets
 with a pin that is new, gone, moved to another net or on a changed cell lose
 their wires and are routed again; when no such net exists, the router does

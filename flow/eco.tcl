@@ -57,19 +57,20 @@ set pins_before [pin_states]
 # that no wire changes. What is left is repaired by sizing and pin swaps: on
 # a routed database with extracted wires the resizer's buffer moves have no
 # wire estimate (and its buffer removal stopped with a fault on run r06's).
-# Hold buffers are inserted.
+# Hold buffers are inserted only where the extracted hold slack is negative:
+# the extracted wires gave sign-off's own setup and hold figures on run r09's
+# database (-97.60 and -0.30 ps), so no margin is added, and the port budgets
+# are not lowered as in the route stage. On run r11, 8 buffers for that
+# margin alone cost a router pass over the whole die and 1,465 violations.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_iterations 50 -match_cell_footprint -skip_pin_swap -skip_buffering \
   -skip_buffer_removal -skip_gate_cloning
 repair_timing -setup -repair_tns 100 -max_iterations 50 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
-lower_port_hold_budgets 20
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+repair_timing -hold -hold_margin 0 -max_buffer_percent 2
 set_dont_use [get_lib_cells */HB*x*_ASAP7_75t_*]
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
-set_cmd_units -time ns -capacitance fF
+set_case_analysis 0 [get_ports scan_en]
 
 # CHANGED CELLS AND NETS
 # A cell is changed when it is new or its layout or place differs. A net is
