@@ -14,6 +14,8 @@ r07    d768999     scan stitch       -0.04      -2.59      +0.01   n/a       n/a
 r08    70d8715     ECO, stopped      -0.032 *   n/a        n/a     n/a       n/a    n/a             r08_eco_trial.rst
 r09    3c4ae4f     full sign-off     -0.098     -3.90      -0.000  0         0      12,313.4        r09_signoff.rst
 r10    59c64de     ECO, stopped      -0.051 *   -0.9 *     +0.007  n/a       n/a    n/a             r10_eco.rst
+r11    ccabc96     full sign-off     +0.002     0.00       +0.001  0         0      12,053.8        r11_signoff.rst
+r12    744ed8c     ECO, stopped      -0.051 *   -0.9 *     n/a     n/a       n/a    n/a             r12_eco_changed_nets.rst
 =====  ==========  ================  =========  =========  ======  ========  =====  ==============  =============================
 
 Setup figures are at SS with 5% derates and the specified uncertainty, and
@@ -26,6 +28,11 @@ ECO script of its record's commit on r06's routed database (commit 70d8715);
 its WNS (*) is the repair's own estimate, and its routing stopped. r09's
 figures are the full sign-off's (hold -0.3 ps on one endpoint); runs/signoff.csv
 holds its recorded figures. r10 ran the ECO stage on r09's routed database;
-its figures (*) are the repair's own estimates, and its routing was stopped. r01 used
+its figures (*) are the repair's own estimates, and its routing was stopped.
+r11's figures are the full sign-off's (setup +2.1 ps, hold +0.8 ps);
+runs/signoff.csv holds its recorded figures. r12 ran the rewritten ECO
+stage's routing of changed nets on r09's routed database, without the
+threshold-swap step, at THREADS = 4; its figures (*) are the repair's
+estimates, and it was stopped in its first router pass. r01 used
 the working tree just before its commit; r02 used that of its commit without
 the expiry change in the flow state unit.

@@ -2,16 +2,16 @@ name,figure,value
 doorway_txs,bench_deq_cycles_per_descriptor,2
 doorway_txs,bench_enq_cycles_per_descriptor,2
 doorway_txs,bench_idle_latency_cycles,10
-doorway_txs,cell_area_um2,12313.4
+doorway_txs,cell_area_um2,12053.8
 doorway_txs,core_area_um2,31903.4
 doorway_txs,die_area_um2,33510.2
 doorway_txs,excepted_endpoints,12
 doorway_txs,exceptions,7
-doorway_txs,hold_slack_ns,-0.000299
+doorway_txs,hold_slack_ns,0.000828
 doorway_txs,max_delays_ns,3.528
 doorway_txs,period_ns,1.176
-doorway_txs,power_mw,89.9006
-doorway_txs,setup_slack_ns,-0.097597
-doorway_txs,synth_cells,77488
-doorway_txs,timed_endpoints,53186
-doorway_txs,wire_length_um,741731
+doorway_txs,power_mw,88.0064
+doorway_txs,setup_slack_ns,0.002103
+doorway_txs,synth_cells,76966
+doorway_txs,timed_endpoints,53570
+doorway_txs,wire_length_um,681498

@@ -9,7 +9,7 @@ backlogged flows are kept in a sorted list in flops. Weights, flow enables and
 counters are reached over a 32-bit AXI4-Lite port at 425 MHz. The block is
 built flat in ASAP7 and is placed four times on the chip.
 
-![Routed design of the frozen RTL, run r09](runs/r09_final.png)
+![Routed design, run r11](runs/r11_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review findings in
@@ -17,63 +17,68 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit dc3141a. Run
-r09 is `make signoff` of commit 3c4ae4f: the whole flow to GDS at THREADS =
+The design is **signed off** by run r11: `make signoff THREADS=8
+SIGNOFF_ARGS=--record` of commit ccabc96, the whole flow to GDS at THREADS =
 8, the full `signoff run` with `--record` (runs/signoff.csv), and the
-project's own scripts. Function, gate-level simulation, equivalence to the
-synthesised netlist and to the RTL, crossings, placement, grid, routing,
-clocks (clock slew now passes), power, IR drop, DRC, LVS, parasitics,
-constraints, exceptions and structure pass. Open, each in `signoff/pending`
-with its figure: setup at SS, hold at FF by 0.3 ps on one scan input path,
-data slew on 7 pins at FF, and clock insertion (own script). The record is
-[runs/r09_signoff.rst](runs/r09_signoff.rst); the later commits change no
-stage that `make signoff` runs (the ECO stage below is not in its chain).
+project's own scripts. Sign-off's verdict is `SIGNOFF PASS doorway_txs: 28
+passed`, and every own script passes (four-state, chain trace, scan flush
+and its self-test, clock tree, SLVT share, utilization; in the recorded pass
+the chain trace ran directly on the stitched database, as the record says).
+`signoff/pending` is empty. The record is
+[runs/r11_signoff.rst](runs/r11_signoff.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| dequeue cycles per descriptor (largest over runs) | at most 2.0 | 2.0 | r09, 3c4ae4f |
-| enqueue cycles per descriptor (largest over runs) | at most 2.0 | 2.0 | r09, 3c4ae4f |
-| idle-flow latency | at most 12 cycles | 10 | r09, 3c4ae4f |
-| mutants caught | 85% all, 70% control | 86.7% / 75.0% (survivors in doc/verification.rst) | r09, 3c4ae4f |
-| line and branch coverage | 90% | 100% / 100% | r09, 3c4ae4f |
-| cells at first synthesis, FLOWS = 64 | planned 50,000 | 90,031 | r01 |
-| cells at FLOWS = 48, frozen RTL | planned 50,000 (ceiling 100,000) | 77,488 at synthesis, 79,426 routed | r09, 3c4ae4f |
-| utilization | 52% at floorplan | 51.38% (57.13% routed) | r09, 3c4ae4f |
-| outline | 1.6:1 | die 231.552 x 144.720 um, core 227.232 x 140.400 um | r09, 3c4ae4f |
-| SLVT share | at most 28% of cells | 23.95% | r09, 3c4ae4f |
-| clock insertion, clk / axi_clk | 350 ps / 420 ps | 356.7 ps at SS (miss), 246.4 ps at FF / 327.1 ps | r09, 3c4ae4f |
-| clock skew | 80 ps | 63.1 ps at SS, 47.9 ps at FF (clk); 2.1 ps (axi_clk) | r09, 3c4ae4f |
-| clock slew at register pins | 60 ps at TT | 58.3 ps | r09, sign-off |
-| setup at SS, func | 0 ps | -97.6 ps, 146 endpoints, TNS -3.90 ns (miss) | r09, sign-off |
-| hold, func and shift | 0 ps | -0.3 ps at FF, 1 endpoint (miss) | r09, sign-off |
-| data slew | 320 ps | 324.0 ps on 7 pins at FF (miss) | r09, sign-off |
-| power (workload, SS) | no limit | 89.90 mW, 72.0 mW of it SRAM | r09, sign-off |
-| static IR drop | 3% | VDD 2.72%, VSS 2.43% | r09, sign-off |
-| global route overflow / router violations | 0 / 0 | 0 / 0 | r09, 3c4ae4f |
-| DRC / LVS | sign-off | pass / pass | r09, sign-off |
-| scan flush | every chain | 8 of 8 chains flushed | r09, 3c4ae4f |
+| dequeue cycles per descriptor (largest over runs) | at most 2.0 | 2.0 | r11, ccabc96 |
+| enqueue cycles per descriptor (largest over runs) | at most 2.0 | 2.0 | r11, ccabc96 |
+| idle-flow latency | at most 12 cycles | 10 | r11, ccabc96 |
+| mutants caught | 85% all, 70% control | 96.7% / 95.0% (survivors in doc/verification.rst) | r11, ccabc96 |
+| line and branch coverage | 90% | 100% / 100% | r11, ccabc96 |
+| cells at first synthesis, FLOWS = 64 | planned 50,000 then | 90,031 | r01 |
+| cells at FLOWS = 48 | planned about 77,500 (ceiling 100,000) | 76,966 at synthesis | r11, ccabc96 |
+| utilization | 52% at floorplan | 51.24% (57% routed) | r11, ccabc96 |
+| outline | 1.6:1, frozen | die 231.552 x 144.720 um (33,510.2 um2), core 227.232 x 140.400 um | r11, ccabc96 |
+| SLVT share | at most 28% of cells | 16.58% | r11, ccabc96 |
+| clock insertion, clk / axi_clk | 350 ps / 420 ps | 326.5 ps at SS, 231.6 ps at FF / 311.1 ps at SS | r11, ccabc96 |
+| clock skew | 80 ps | 46.0 ps at SS, 50.2 ps at FF (clk); 3.3 ps (axi_clk) | r11, ccabc96 |
+| clock slew at register pins | 60 ps at TT | 53.6 ps | r11, sign-off |
+| setup at SS, func and shift | 0 ps | +2.1 ps | r11, sign-off |
+| hold at FF, func and shift | 0 ps | +0.8 ps | r11, sign-off |
+| data slew and capacitance | 320 ps | pass at every corner | r11, sign-off |
+| power (workload, SS) | no limit | 88.0 mW | r11, sign-off |
+| static IR drop | 3% | 2.72% (17.1 mV) | r11, sign-off |
+| global route overflow / router violations | 0 / 0 | 0 / 0 | r11, ccabc96 |
+| DRC / LVS | sign-off | pass / pass | r11, sign-off |
+| scan flush | every chain | 8 of 8 chains flushed | r11, ccabc96 |
 
-Against run r06 (the first full sign-off), the chains are stitched after the
-clock tree in leaf order (637 hold buffers against 6,855), the clock tree
-splits the crowded leaf nets of the ungated register tree, and every setup
-repair works on every violating endpoint: setup misses fell from 786
-endpoints and 13.4 ns to 146 and 3.90 ns, but the worst path, the selector's
-A cycle from `select_time` to the pick registers, is 21 ps worse (-97.6
-against -76.6 ps). In it each 24-bit tag compare of the finish list maps to
-a ripple chain of about 17 gates.
+Against run r09, the last run with misses: the selection loop's compares
+are grouped generate/propagate trees and its broadcast tags have split
+copies (a post-freeze RTL change whose reason is r09's setup report,
+commit 0933249, recorded in the plan's section "RTL freeze"); every clock
+gate is ICGx2 in SLVT in the tree; the hold repairs see the inputs' minimum
+delays lowered by 20 ps; a flow fanout limit of 24 splits wide nets; and the
+ECO stage is in the chain to the final database. Setup at SS went from
+-97.6 ps on 146 endpoints to +2.1 ps, clk insertion from 356.7 to 326.5 ps.
+The ECO stage had nothing to repair on r11's routed database.
 
-An ECO stage for the routed database is scripted (`make eco`, flow/eco.tcl)
-but not yet taken by `finish`: it repairs slew, setup by sizing and hold,
-locks every unchanged cell, and routes again the nets of the changed cells
-and their neighbours. On r09's database (run r10) its repair estimated -51 ps
-on 53 endpoints and +7 ps of hold, but its detailed routing left
-15,878 violations after a first pass over the whole die and was stopped in
-its second, so no ECO result is signed off.
+Still open, though no sign-off item:
+
+- Route run time. The route stage took 2 h 36 min at 8 threads and 34.2 GB
+  (r09: 2 h 43 min). A free site each side of every cell and global-route
+  adjustments that keep M2 and M3 in hand cut the router's violations by
+  16% to 58% pass by pass, but hardly its time, because each pass visits
+  every tile of the die.
+- ECO routing. On a routed database the router's pass over a few changed
+  nets costs as much as a pass of the full route and left 1,465 violations
+  for 17 nets on r11 (stopped, runs r11 and r12). The ECO stage therefore
+  repairs setup by threshold swaps first and routes only when a net changed.
+- Setup and hold pass by 2.1 and 0.8 ps, so any later change to the
+  database will need the ECO stage.
 
 FLOWS is 48: the first synthesis at 64 flows gave 90,031 cells, so the sizing
-rule takes the low end of the accepted range (run r01). The list and lookahead
-table came out larger than planned, and at 48 flows the frozen RTL has 76,032
-cells.
+rule takes the low end of the accepted range (run r01). The planned size is
+about 77,500 cells at FLOWS = 48; the cell counts of each RTL, with their
+runs, are in the plan's section "Sizes and margins".
 
 Open deviation from ideal WF2Q+: a flow whose head is picked while its next
 descriptor is still in the enqueue pipeline leaves the lists for at most two
@@ -108,7 +113,8 @@ used.
 ## Commands
 
 The test command is `make ci` (what `.ci/run` runs). It runs the model checks,
-the four-state reset simulation,
+the proof of the tag compare, the check of the selector's tag copies, the
+four-state reset simulation,
 `signoff run signoff/doorway_txs.toml --only lock,design,bench,coverage,mutants`,
 the flow to a placed database, `signoff run --early` on it, and the floorplan
 and scan flop check, and ends with a line
@@ -126,7 +132,7 @@ count of every stage; a run repeats exactly only at the same count.
 | `make cts` | the clock trees, the constraints read again, and repair |
 | `make stitch` | the eight scan chains, stitched by leaf and location, and their hold repair |
 | `make route` | global and detailed routing, repair, extraction |
-| `make eco` | repair of the last timing violations on the routed database, the changed nets routed again, extraction; not yet taken by `finish` |
+| `make eco` | repair of the last violations on the routed database (threshold swaps first), only the changed nets routed again, extraction; `finish` takes its database |
 | `make finish`, `gds` | fill, the final database, DEF and netlist; the GDS streamed with KLayout |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | holds the placed design to the floorplan and scan flop targets |
@@ -134,10 +140,14 @@ count of every stage; a run repeats exactly only at the same count.
 | `make function` | the function checks of the sign-off with mutants and coverage |
 | `make model` | the model's own checks and `gen_cases.py --check` |
 | `make four-state` | the four-state reset simulation in Icarus |
+| `make compare-proof` | the SAT proof that the tag compare tree equals the modulo compare, and its self-test |
+| `make copies-check` | the bench runs with a checker on the selector's tag copies |
 | `make scan-flush`, `scan-flush-self-test` | the scan shift simulation of every chain of the final netlist, and its self-test |
 | `make clock-tree` | insertion delay and skew of both clocks at SS and FF |
 | `make slvt-share`, `utilization` | the SLVT share of the cells and the utilization against the floorplan |
 | `make signoff` | all of the above from the final database, with the full sign-off run |
+| `make handoff` | the hand-off views of the final database in `build/doorway_txs/handoff` (after `make signoff`) |
+| `make unmoved-share START_DB=... DB=...` | the share of the start database's standard cells left in place (the ECO's 97% target) |
 
 A stage reruns only when the sha256 of its inputs or its settings changes.
 `build/` may be a link to a cache folder; it is not committed. `BUILD` names
