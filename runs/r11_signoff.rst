@@ -205,7 +205,11 @@ equivalence check was proved against the netlist it wrote. The chain trace
 then ran directly on the unchanged stitched database (``openroad
 scripts/check_chains.tcl`` with ``STITCH_DB=build/doorway_txs/stitch.odb``)
 and passed, as it had in the first pass. No database from placement on was
-touched.
+touched. ``make signoff`` itself ended after the scan flush, when those
+stray processes were stopped, so the scan-flush self-test, the clock tree,
+the SLVT share and the utilization ran afterwards as their own make targets
+on the same databases, with the figures above, as they had in the first
+pass.
 
 Before and after
 ----------------

@@ -23,7 +23,8 @@ SIGNOFF_ARGS=--record` of commit ccabc96, the whole flow to GDS at THREADS =
 project's own scripts. Sign-off's verdict is `SIGNOFF PASS doorway_txs: 28
 passed`, and every own script passes (four-state, chain trace, scan flush
 and its self-test, clock tree, SLVT share, utilization; in the recorded pass
-the chain trace ran directly on the stitched database, as the record says).
+the chain trace ran directly on the stitched database and the last four
+scripts as their own targets, as the record says).
 `signoff/pending` is empty. The record is
 [runs/r11_signoff.rst](runs/r11_signoff.rst).
 
