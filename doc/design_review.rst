@@ -44,7 +44,7 @@ test that covers it. Run names are the bench runs of design.json.
 | DR-7 ECO increment   | length 16,383, overhead 63 and the | medium   | product at 36 bits, increment at   | case wrap and run test=wrap        |
 | overflows 21 bits    | largest weight give 2,105,086      |          | 22 bits from the first RTL         | (largest length and weight, V      |
 |                      |                                    |          |                                    | wraps 2^24 several times); the     |
-|                      |                                    |          |                                    | ECO's own case at overhead 63      |
+|                      |                                    |          |                                    | ECO's run test=overhead part=max   |
 +----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
 | DR-8 register        | line-rate 64-byte traffic while    | medium   | weights read only for front-bound  | runs test=workload and             |
 | accesses take        | the host rewrites all weights      |          | descriptors and refills; register  | test=halfshare (weight writes      |
@@ -94,4 +94,74 @@ test that covers it. Run names are the bench runs of design.json.
 | DR-17 expiry window  | an idle flow's F_last could be up  | high     | epoch V[23:20], limit 4, tested    | cases expiry and wrap (new heads   |
 | too wide             | to 8.41 M behind V without being   |          | against V of the landing cycle as  | of flows picked while expired);    |
 |                      | expired, past 2^23                 |          | well                               | the model's bound checks           |
++----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
+
+Per-packet overhead ECO
+-----------------------
+
+The ECO moves fairness to wire bytes, which changes the architecture, so its
+section of the plan and the interface changes were reviewed in the same way.
+Its tests are the runs test=overhead of its own testbench on the patched RTL,
+and its timing and unmoved share come from the ECO level's sign-off run.
+
++----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
+| finding              | failing case                       | severity | fix                                | covered by                         |
++======================+====================================+==========+====================================+====================================+
+| E-1 overhead writes  | 48 flows backlogged and OVERHEAD   | high     | a write is refused (SLVERR, no     | run test=overhead part=write       |
+| in traffic let V     | written 63, 0, 63 and so on: each  |          | effect) unless the block holds no  | (SLVERR and the value kept in      |
+| drift                | raise lets V run up to 9,072 ahead |          | descriptor, so every held tag and  | traffic, OKAY with the block       |
+|                      | of older tags, and 227 raises take |          | every advance of V use one value   | empty)                             |
+|                      | the live tags past 2^23            |          |                                    |                                    |
++----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
+| E-2 expiry bound has | one write of 63 over 0 in traffic, | high     | no drift under the rule of E-1;    | runs test=overhead part=write and  |
+| no room for drift    | then the flow goes idle: its       |          | the expiry proof derives its       | part=max, with the model's bound   |
+|                      | F_last lags a further 9,072, which |          | bound, 6,332,282 (4 x 2^20 + I +   | checks                             |
+|                      | gives 6,341,354 against the        |          | 2Lw), and rounds it up to          |                                    |
+|                      | proof's 6,340,000, whose origin is |          | 6,340,000                          |                                    |
+|                      | not given                          |          |                                    |                                    |
++----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
+| E-3 order after a    | two flows at weight 2^15 with      | medium   | removed by the rule of E-1; the    | run test=overhead part=write (race |
+| write in traffic not | 64-byte descriptors, a write of 63 |          | interface gives the answer at the  | cases take either answer, and the  |
+| fixed at the ports   | over 0: free cycle timing charges  |          | ports, and the answer to a write   | model follows it) and              |
+|                      | 5 or 6 picks with the old value,   |          | that meets the last dequeue or an  | part=fairness                      |
+|                      | and a later new head lands on      |          | enqueue is free but binding        |                                    |
+|                      | either side of their tags          |          |                                    |                                    |
++----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
+| E-4 timing of the    | an overhead x w multiply after the | medium   | no such path: the overhead is      | ECO sign-off run                   |
+| overhead x w path    | weight memory in n+1.B needs 849   |          | added to the bank length (208.7 ps |                                    |
+| not shown            | ps after the memory's 549.6 ps, in |          | of slack in run r11) ahead of the  |                                    |
+|                      | a 1,176.5 ps period, with no clock |          | multiply; the plan gives r11's     |                                    |
+|                      | arrivals to check it               |          | slack on every path that the       |                                    |
+|                      |                                    |          | change touches                     |                                    |
++----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
+| E-5 live bit 21 on   | a live bit 21 turns a half adder   | medium   | the ECO starts from run r11, which | ECO sign-off run                   |
+| failing paths        | in the F adders into a full adder, |          | passes setup (+2.1 ps, on the      |                                    |
+|                      | on paths that missed setup in run  |          | successor's F); the ECO level has  |                                    |
+|                      | r09                                |          | the frozen design's targets        |                                    |
++----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
+| E-6 the 97% measure  | 1,880 rebuilt and 500 resized      | medium   | the start database's standard      | ECO sign-off run (make             |
+| is undefined         | cells give 97.6% over the frozen   |          | cells (no taps, end caps, fillers  | unmoved-share)                     |
+|                      | cell count and 95.9% over the      |          | or decaps) kept with the same      |                                    |
+|                      | ECO's                              |          | name, location and orientation,    |                                    |
+|                      |                                    |          | over their count; a removed cell   |                                    |
+|                      |                                    |          | counts as moved; the multipliers   |                                    |
+|                      |                                    |          | keep their cells                   |                                    |
++----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
+| E-7 overhead not     | the refill added overhead x w as a | medium   | the overhead is added to the       | runs test=overhead                 |
+| added to the length  | fifteenth product row, so the      |          | length ahead of both multiplies;   | part=boundaries, part=max and      |
+|                      | requirement was met in function    |          | at wire lengths of 2^14 or more    | part=zero                          |
+|                      | only                               |          | the plan states the exact identity |                                    |
+|                      |                                    |          | w + ((r x w) >> 14)                |                                    |
++----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
+| E-8 write timing and | no case checks the first pick with | medium   | the rule of E-1 removes the pick   | run test=overhead part=boundaries  |
+| bit 21 untested      | a new value, so an RTL a cycle     |          | case; directed cases at wire       |                                    |
+|                      | late passes; the bit-21 threshold  |          | lengths 16,383, 16,384, 16,385 and |                                    |
+|                      | is untested                        |          | 16,446 with weights 1, 2,089,245,  |                                    |
+|                      |                                    |          | 2,089,246 and 0x1FFFFF,            |                                    |
+|                      |                                    |          | front-bound and refill             |                                    |
++----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
+| E-9 slack claimed    | the e1 length register's 698 ps    | low      | claim removed; the e2 addition has | ECO sign-off run                   |
+| for the wrong cycle  | was claimed for an addition done   |          | a whole cycle from registers       |                                    |
+|                      | in e2, and the e2 path had no      |          |                                    |                                    |
+|                      | figure                             |          |                                    |                                    |
 +----------------------+------------------------------------+----------+------------------------------------+------------------------------------+

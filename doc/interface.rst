@@ -3,9 +3,12 @@ Doorway-TXS ports and registers
 
 Doorway-TXS takes transmit descriptors from the host queue manager on the
 enqueue port and hands them to the MAC on the dequeue port in WF2Q+ order.
-Weights, flow enables and counters are reached over a 32-bit AXI4-Lite port.
-This page gives what can be seen at the ports. The scheduling rules and the
-cycle timing behind them are in the plan (Doorway-TXS specification).
+Weights, flow enables, the per-packet overhead and counters are reached over
+a 32-bit AXI4-Lite port. This page gives what can be seen at the ports. The
+scheduling rules and the cycle timing behind them are in the plan
+(Doorway-TXS specification). The page describes the database with the
+per-packet overhead ECO. The frozen database differs only where this page
+says so.
 
 Ports
 -----
@@ -86,7 +89,10 @@ Dequeue port
 
 Every descriptor that was taken and not discarded leaves once, unchanged, on
 the dequeue port. Descriptors of one flow leave in the order in which they
-were taken. The order between flows is WF2Q+ by the weights, as given in the
+were taken. The order between flows is WF2Q+ by the weights. On the ECO
+database each descriptor is charged, and ``V`` advanced, by its wire bytes
+(length plus ``OVERHEAD``), and on the frozen database by its length alone,
+as given in the
 specification. ``deq_valid`` comes from a register and is cleared as soon as
 ``rst_n`` is asserted. ``deq_ready`` reaches only the output buffer, which
 holds two descriptors, so a stall of the MAC stops the scheduler two
@@ -107,10 +113,10 @@ write and a read that are offered together are served write first. Address bits 
 ===========  ==================  ======  ========  =========================================
 address      name                access  reset     contents
 ===========  ==================  ======  ========  =========================================
-0x000        ``ID``              RO      see text  [31:16] 0x5458, [15:8] version 1, [7:0] FLOWS
+0x000        ``ID``              RO      see text  [31:16] 0x5458, [15:8] version (2 on the ECO database, 1 on the frozen one), [7:0] FLOWS
 0x004        ``STATUS``          RO      0         [0] ready: the sweep has ended
 0x008        ``DISCARD_FLAGS``   RW1C    0         [0] disabled flow, [1] flow out of range, [2] flow full
-0x00C        ``OVERHEAD``        RO      0         reserved for the per-packet overhead, reads as zero
+0x00C        ``OVERHEAD``        RW      20        [5:0] per-packet overhead in bytes, on the ECO database (the frozen database reads zero and ignores writes)
 0x010        ``ENQ_COUNT``       RO      0         descriptors taken and not discarded, modulo 2^32
 0x014        ``DEQ_COUNT``       RO      0         descriptors sent on the dequeue port, modulo 2^32
 0x018        ``DISCARD_COUNT``   RO      0         descriptors discarded, modulo 2^32
@@ -126,11 +132,21 @@ for:
 - an address at or above 0x200;
 - a ``WEIGHT`` register of a flow at or above ``FLOWS``;
 - a ``WEIGHT`` write whose ``s_axi_wstrb[2:0]`` is not all ones;
+- an ``OVERHEAD`` write while the block holds a descriptor, whatever its
+  strobes (ECO database, below);
 - any access while the core is in reset or in its state sweep (``STATUS``
   bit 0 low), and an access that was in flight when the core reset asserted.
 
-Flop registers take the bytes whose strobe is set. ``WEIGHT`` bits 31:21 are
-ignored on writes and read as zero. Reserved fields read as zero.
+Flop registers take the bytes whose strobe is set. ``WEIGHT`` bits 31:21 and
+``OVERHEAD`` bits 31:6 are ignored on writes and read as zero. Reserved fields
+read as zero.
+
+On the ECO database with 48 flows, ``ID`` reads 0x54580230. A core reset sets
+``OVERHEAD`` to 20 with the other registers, and a reset of the register port
+alone keeps its value. A write to ``OVERHEAD`` is performed only in a core
+cycle in which ``ENQ_COUNT`` equals ``DEQ_COUNT`` and no descriptor is being
+counted into ``ENQ_COUNT``, so the value changes only while the block holds no
+descriptor. The table below gives the outcome at the ports.
 
 Outcomes where requests meet
 ----------------------------
@@ -161,11 +177,31 @@ Outcomes where requests meet
 | enable write against a descriptor of that    | the descriptor is judged by the enable as it stands in its |
 | flow                                         | acceptance cycle; the order is free                        |
 +----------------------------------------------+------------------------------------------------------------+
+| OVERHEAD write while a descriptor is held,   | SLVERR, no effect. This is certain when a descriptor that  |
+| on the ECO database                          | was taken and not discarded at a clk edge before the one   |
+|                                              | that takes the write's address and data is still unsent    |
+|                                              | when s_axi_bvalid rises                                    |
++----------------------------------------------+------------------------------------------------------------+
+| OVERHEAD write with the block empty, on the  | OKAY, the new value is stored. This is certain when every  |
+| ECO database                                 | descriptor taken and not discarded was sent at or before   |
+|                                              | the edge that takes the write's address and data, and none |
+|                                              | is taken from that edge until s_axi_bvalid rises. Every    |
+|                                              | descriptor still unsent when s_axi_bvalid rises, and every |
+|                                              | one taken later, is charged with the new value, and its    |
+|                                              | pick advances V by it                                      |
++----------------------------------------------+------------------------------------------------------------+
+| OVERHEAD write that meets the last dequeue   | either answer, and the answer is binding as in the two     |
+| or an enqueue, on the ECO database (a        | rows above                                                 |
+| descriptor is sent after the edge that takes |                                                            |
+| the write, or taken at or after that edge,   |                                                            |
+| before s_axi_bvalid rises)                   |                                                            |
++----------------------------------------------+------------------------------------------------------------+
 | access during a core reset or sweep          | SLVERR, no effect                                          |
 +----------------------------------------------+------------------------------------------------------------+
-| access in flight when the core reset reaches | SLVERR; a write may or may not have been done, and the     |
-| the core (two clk edges after rst_n falls)   | core reset then restores every register anyway. One        |
-|                                              | answered before that is OKAY                               |
+| access in flight when the core reset reaches | SLVERR, presented at the first axi_clk edge after edge 2;  |
+| the core (edge 2, see Resets)                | a write may or may not have been done, and the core reset  |
+|                                              | then restores every register anyway. One answered at or    |
+|                                              | before edge 2 keeps the core's response                    |
 +----------------------------------------------+------------------------------------------------------------+
 | access in flight when axi_rst_n asserts      | the response is lost; a write may or may not take effect   |
 |                                              | in the core. Configuration and traffic are otherwise kept. |
@@ -193,3 +229,13 @@ Both resets are asynchronous at the pins and active low.
   outputs of a domain (``enq_ready`` and ``deq_valid`` for ``rst_n``;
   ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``,
   ``s_axi_rvalid`` for ``axi_rst_n``) fall as soon as its pin is asserted.
+
+Edges of ``clk`` are counted from edge 0, the first rising edge of ``clk`` at
+which ``rst_n`` is low. The core reset acts at edge 2. A response that rises
+at an ``axi_clk`` edge up to and including edge 2 is the core's own answer.
+From the first ``axi_clk`` edge after edge 2 (edge 3 or edge 4, by the phase
+of the two clocks) until the sweep ends, the register port answers every
+access itself with SLVERR and read data zero. An access whose address was
+taken before that edge and that has no response yet gets ``s_axi_bvalid`` or
+``s_axi_rvalid`` at that edge. An access whose address is taken at that edge
+or later gets it at the next ``axi_clk`` edge.

@@ -20,8 +20,10 @@ below 128) and a FIFO of descriptors. The descriptor at the front of a
 backlogged flow is its head, and carries a start tag ``S`` and a finish tag
 ``F``. The system virtual time is ``V``.
 
-- The increment of a descriptor is ``inc = (length * w) >> 14``, with the
-  weight read from the weight memory for that descriptor (see the schedule).
+- The increment of a descriptor is ``inc = ((length + OVERHEAD) * w) >> 14``,
+  with the weight read from the weight memory for that descriptor (see the
+  schedule). ``OVERHEAD`` is the per-packet overhead of section "Per-packet
+  overhead (ECO)", and it is zero on the frozen database.
 - A head that follows a picked head of the same flow (a successor) gets
   ``S = F_prev`` and ``F = S + inc``, where ``F_prev`` is the finish tag of
   the picked head. This is the WF2Q+ rule for a flow that stays backlogged.
@@ -34,7 +36,8 @@ backlogged flow is its head, and carries a start tag ``S`` and a finish tag
   ``Vsel = max(V, Smin)``. A head is eligible when ``S <= Vsel``. The pick is
   the eligible head with the smallest ``F``; among equal ``F`` the head listed
   first wins.
-- After a pick, ``V = Vsel + length`` of the picked descriptor.
+- After a pick, ``V = Vsel + length + OVERHEAD``, with the length of the
+  picked descriptor.
 
 Raising ``V`` to ``Smin`` when nothing else is eligible is the WF2Q+ virtual
 time function, ``V = max(V + work, min S)``, applied at the pick. Weights are
@@ -59,19 +62,18 @@ Arithmetic
 ----------
 
 Tags and ``V`` are 24 bits and compare modulo 2^24: ``a <= b`` when
-``(b - a) mod 2^24 < 2^23``. The product ``length * w`` is carried at 36 bits
-and the increment at 22 bits. Today the increment is at most
-``16383 * (2^21 - 1) >> 14 = 2,097,023``. With the ECO's 63 bytes of overhead
-it is at most ``16446 * (2^21 - 1) >> 14 = 2,105,086``, below 2^22, so no
-width changes at the ECO. We write ``I = 2,105,086`` below.
+``(b - a) mod 2^24 < 2^23``. We write ``Lw`` for the largest wire length
+(length plus overhead), 16,446, and ``I`` for the largest increment,
+2,105,086, both derived in section "Per-packet overhead (ECO)". On the frozen
+database the overhead is zero, so its lengths and increments stay within
+these bounds, and the proofs below hold there as written.
 
 Span of live tags
 ~~~~~~~~~~~~~~~~~
 
 The modulo compare is correct while every live tag lies within 2^23 of ``V``
 and of every other live tag. The live tags are the ``S`` and ``F`` of listed
-heads and of the successor, and ``F_last`` of flows that are not expired. We
-write ``L = 16,383`` for the largest length.
+heads and of the successor, and ``F_last`` of flows that are not expired.
 
 - Every ``S`` is formed at most ``I`` above the ``V`` of that moment. A new
   head gets ``max(V, F_last)`` with ``F_last <= V + I`` (below). A successor
@@ -79,19 +81,21 @@ write ``L = 16,383`` for the largest length.
   so ``S <= V_after + I``. As ``V`` never falls, every ``F`` stays within
   ``V + 2I = V + 4,210,172``.
 - ``F_last``: the picked head had ``S <= Vsel``, so ``F_last <= V_after + I``.
-- ``V`` moves by at most ``I + L = 2,121,469`` at one pick, since ``Smin``
-  is never more than ``I`` above ``V``.
+- ``V`` moves by at most ``I + Lw = 2,121,532`` at one pick, since ``Smin``
+  is never more than ``I`` above ``V`` and a pick adds at most ``Lw``.
 - With shares summing to at most one, WF2Q+ serves every eligible head before
   ``V`` passes its ``F`` by more than one maximum packet (Bennett and Zhang,
-  WF2Q+: Hierarchical Packet Fair Queueing, section 4). A new head takes
-  ``V`` of its landing cycle, and the pick in the next cycle can jump ``V``
-  before the head is listed, so a head can start up to one step of ``V``
-  behind it: ``S >= V - I - L``.
+  WF2Q+: Hierarchical Packet Fair Queueing, section 4). The packet here is
+  ``Lw`` bytes, because ``V`` and the tags count the same wire bytes. A new
+  head takes ``V`` of its landing cycle, and the pick in the next cycle can
+  jump ``V`` before the head is listed, so a head can start up to one step of
+  ``V`` behind it: ``S >= V - I - Lw``.
 
-So every live tag lies in ``[V - I - L, V + 2I]``, a span of 6,331,641 below
-2^23. The reference model computes every tag and ``V`` as unbounded integers
-and checks these bounds on every pick and every new head. The RTL's modulo
-results must match it exactly, which the wraparound case shows.
+So every live tag lies in ``[V - I - Lw, V + 2I]``, a span of
+``3I + Lw = 6,331,704``, which is 2,056,904 below 2^23. The reference model
+computes every tag and ``V`` as unbounded integers and checks these bounds on
+every pick and every new head. The RTL's modulo results must match it
+exactly, which the wraparound case shows.
 
 Idle-flow tag expiry
 ~~~~~~~~~~~~~~~~~~~~
@@ -104,15 +108,17 @@ every cycle, a flow whose ``(V[23:20] - epoch) mod 16`` is 4 or more is marked
 expired. A new head of flow ``f`` gets ``S = V`` when ``f`` is marked, or when
 the same difference, taken with ``V`` of the landing cycle, is 4 or more.
 
-- ``V`` moves by at most ``I + L``, less than three epochs of 2^20, in one
+- ``V`` moves by at most ``I + Lw``, less than three epochs of 2^20, in one
   step, so the difference cannot step over the range 4 to 15 unseen.
 - When the difference reaches 4, ``V`` is more than ``3 * 2^20 = 3,145,728``
   past its value at the flow's last pick, and ``F_last`` was at most ``I``
   above that value, so ``F_last < V`` and ``S = V`` is the true
   ``max(V, F_last)``.
-- Below 4, ``V`` is less than ``4 * 2^20`` past it, and ``F_last`` was at
-  most ``I + 2L`` below it, so ``F_last`` lies less than 6,340,000 behind
-  ``V``, where the modulo compare is still right.
+- Below 4, ``V`` is less than ``4 * 2^20`` past it. ``F_last`` was at most
+  ``I + 2Lw`` below it: the picked head had ``S >= V - I - Lw`` and the pick
+  added at most ``Lw`` more. So ``F_last`` lies less than 6,340,000 behind
+  ``V`` (``4 * 2^20 + I + 2Lw = 6,332,282``, rounded up), where the modulo
+  compare is still right.
 
 Structures
 ----------
@@ -189,7 +195,7 @@ stage       cycle   work
 e0          A       checks, count, flow state read (F_last, tail)
 e1          B       bank-bound (k >= 3): bank write at the tail slot, tail + 1 written
                     back. Front-bound (k <= 2): weight read
-e2          A       front-bound: weight captured
+e2          A       front-bound: weight and wire length (length plus overhead) captured
 e3          B       multiply, increment captured
 e4          A       landing (below); a new head forms S and F
 e5          B       a new head is inserted into both lists
@@ -222,17 +228,18 @@ n.B         B       V update, output buffer load, removal from both lists, count
                     or, with L1 empty, the flow leaves the lists. Flow state read (head)
 n+1.A       A       refill when the count was 4 or more before the pick: bank read at the
                     head slot and weight read. Head + 1 and F_last written back
-n+1.B       B       bank word and weight captured, multiply started
-n+2.A       A       multiply finished; the refill lands at the end of the cycle
+n+1.B       B       bank word, weight and wire length (bank length plus overhead) captured
+n+2.A       A       multiply, and the refill lands at the end of the cycle
 ==========  ======  =====================================================================
 
 Inside the lists some of this work is retimed without changing what the
 selection sees. The next A cycle's ``Vsel`` and each entry's compare against
-it are formed in the B cycle from the registered ``Vsel`` and length, so the A
-cycle holds one compare an entry. A picked entry is found by its flow in the B
-cycle and masked from the next selection, then removed together with the next
-insertion. The start list takes new entries through a one-entry register, which
-counts as a candidate for ``Smin``.
+it are formed in the B cycle from the registered ``Vsel`` plus the overhead
+(``select_wire``) and the picked length, so the A cycle holds one compare an
+entry. A picked entry is found by its flow in the B cycle and masked from the
+next selection, then removed together with the next insertion. The start list
+takes new entries through a one-entry register, which counts as a candidate
+for ``Smin``.
 
 A refill reads the flow's oldest bank descriptor. A bank-bound descriptor is
 written at the end of its ``e1``, and the earliest pick that can make it the
@@ -555,13 +562,176 @@ drop is judged at SS and must stay within 3% on each rail, with 1.5 mW for
 each queue bank and 1.0 mW for each other macro added to the workload's
 power.
 
-ECO provision
--------------
+Per-packet overhead (ECO)
+-------------------------
 
-The overhead register has its address (0x00C) and reads as zero. The ECO
-adds a 6-bit overhead (reset value 20) to the length before the increment,
-formed as ``length * w + overhead * w`` ahead of the shift, beside the weight
-memory. The increment width already covers it.
+After sign-off, fairness moves from descriptor bytes to wire bytes. A
+programmable overhead of 0 to 63 bytes is added to the length of every
+descriptor ahead of the finish-tag multiply, beside the weight memory, and
+``V`` advances by the same sum. We call the sum the wire length. The reset
+value, 20 bytes, is the Ethernet preamble, start delimiter and inter-frame
+gap.
+
+The change is an ECO on run r11's signed-off database, with the outline, pins
+and targets unchanged. The frozen RTL stays as it is, so that make still
+rebuilds the frozen database. The change is a patch that the ECO level
+applies to a copy of the RTL. On the frozen database the overhead is zero
+wherever this plan names it, 0x00C reads as zero and ignores writes, and
+``ID`` gives version 1. Latency and throughput do not change, since no stage
+is added.
+
+Register
+~~~~~~~~
+
+``OVERHEAD`` (0x00C) holds the overhead in bits 5:0 and sits in
+``txs_config`` with the other registers. The core reset sets it to 20,
+synchronously and in the same cycles as the rest of the configuration. A
+reset of the register port alone keeps it. Bits 31:6 read as zero and are
+ignored on writes, and a write with ``s_axi_wstrb[0]`` low leaves the value
+unchanged. ``ID`` gives version 2 on the ECO database.
+
+The tag unit keeps a copy, ``overhead_copy``, beside the weight memory. It
+loads the register in every cycle, and the core reset sets it to 20
+directly, so the minimum reset lengths do not change. The two multiply paths
+read the copy, which keeps the wire from the west band off them.
+
+Write rule
+~~~~~~~~~~
+
+A write to ``OVERHEAD`` is performed only in a core cycle in which
+``ENQ_COUNT`` equals ``DEQ_COUNT`` and no descriptor is being counted into
+``ENQ_COUNT``. Any other write is answered SLVERR and has no effect,
+whatever its strobes. Reads are served as for every register.
+
+The value therefore changes only while the block holds no descriptor. Every
+tag of a held descriptor and every advance of ``V`` use one value, so ``V``
+cannot drift from the tags of backlogged flows through a change of the
+overhead. A descriptor whose ``e0`` is the write's cycle is not yet counted,
+and it takes the new value, which the copy holds from its ``e2``. The
+``F_last`` of an idle flow may come from an earlier value, but ``I`` and
+``Lw`` are taken at the largest overhead, so the bounds of sections "Span of
+live tags" and "Idle-flow tag expiry" hold for any sequence of values. The
+interface page gives the outcome at the ports, including a write that meets
+the last dequeue or an enqueue.
+
+Increment and widths
+~~~~~~~~~~~~~~~~~~~~
+
+The increment is ``inc = ((length + OVERHEAD) * w) >> 14``, truncated once.
+The sum is formed ahead of the multiply, so the product equals
+``length * w + OVERHEAD * w`` ahead of the shift.
+
+- The wire length is at most ``Lw = 16,383 + 63 = 16,446``, which needs 15
+  bits.
+- The product is at most ``16,446 * (2^21 - 1) = 34,489,745,346``, above
+  2^35, within the 36 bits that the RTL carries.
+- The increment is at most ``I = 2,105,086`` (0x201EFE), within the 22 bits
+  that the RTL carries.
+
+Each of the two multipliers (front-bound and refill) stays a 14 x 21
+multiplier and keeps its cells. It takes wire-length bits 13:0 in place of the
+length, which gives the increment below 2^14. A wire length of 2^14 or more is
+``16,384 + r`` with ``r`` at most 62, and because ``16,384 * w`` has no bits
+below 2^14, its increment is exactly ``w + ((r * w) >> 14)``. A 6 x 21
+multiplier beside each one forms this from wire-length bits 5:0, and
+wire-length bit 14 selects between the two at the output. Both forms equal the
+increment above for every wire length and weight.
+
+Bit 21 of the increment is set only for a wire length of 16,385 or more and
+a weight of 2,089,246 (about 127.5) or more. The frozen design's increments
+stay below 2^21, so synthesis removed bit 21 from its netlist, and the ECO
+adds it back (below).
+
+Virtual time
+~~~~~~~~~~~~
+
+After a pick, ``V = Vsel + length + OVERHEAD``. In WF2Q+, ``V`` advances by
+the work done in the unit in which the tags charge it, and only then does a
+share sum of at most one keep every eligible head within one packet of ``V``.
+If the tags charged wire bytes and ``V`` advanced by length alone, ``V`` would
+fall behind the tags by the overhead at every pick and move mostly by jumps to
+``Smin``. Eligibility would then no longer hold back a flow that runs ahead.
+With tags and ``V`` in wire bytes, the proofs of sections "Span of live tags"
+and "Idle-flow tag expiry" hold with ``Lw`` as the largest packet and ``I`` at
+overhead 63. One pick moves ``V`` by at most ``I + Lw``, the live tags span at
+most ``3I + Lw``, and an idle flow that is not expired lies less than
+``4 * 2^20 + I + 2Lw`` behind ``V``, with the figures in those sections. The
+write rule leaves no drift term to add.
+
+For example, two flows of equal weight, one sending 64-byte descriptors and
+the other 1,500-byte ones, get equal wire bytes. At the reset value the
+first sends (1,500 + 20) / (64 + 20) = 18.1 descriptors for each one of the
+second, against 1,500 / 64 = 23.4 at overhead zero.
+
+Where the sums are formed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sums go where the schedule has room:
+
+- A front-bound descriptor's wire length is formed in ``e2`` from the length
+  captured in ``e1`` and the copy. It is captured with the weight, on the
+  weight's clock gate (``front_wire_length``), and the ``e3`` multiply reads
+  it.
+- A refill's wire length is formed in ``n+1.B`` from the bank length and the
+  copy, and captured beside the weight, bits 13:0 in ``refill_length`` and
+  bit 14 in ``refill_wire_top``. The ``n+2.A`` multiply reads them.
+- In the selector, ``select_wire`` loads ``select_time + OVERHEAD`` in every
+  cycle. ``select_time`` loads only at the end of B cycles, so in each B
+  cycle ``select_wire`` holds ``Vsel`` plus the overhead. It replaces
+  ``select_time`` in the B cycle's five sums (the advance of ``V`` and the
+  four compares against the updated ``V``), which keep three operands.
+  ``select_time`` keeps its other uses.
+
+Timing
+~~~~~~
+
+The slack figures are from run r11's sign-off parasitics, at SS in
+``func``. They rest on the typical-only SRAM views, so they are estimates.
+The final figures come from the ECO level's sign-off run, which has the
+frozen design's targets.
+
+=====================================  =====  =========  ===============================================
+path                                   cycle  r11 slack  what the ECO adds
+=====================================  =====  =========  ===============================================
+front length to wire length            e2     new        a 15-bit addition, a whole cycle from registers
+bank length to ``refill_length``       n+1.B  208.7 ps   a 15-bit addition with the copy
+front multiply to the increment        e3     69.8 ps    the select at the multiplier output
+refill multiply to L1 and L2           n+2.A  51.8 ps    the select at the multiplier output
+increment to the new head's ``F``      e4     351.2 ps   a live bit 21 in the adders
+``V`` to the new head's ``F``          e4     49.7 ps    a live bit 21 in the adders
+pick flow to the successor's ``F``     B      2.1 ps     a live bit 21 in the L1 select and the adder
+worst to the ``select_time`` copies    B      23.5 ps    ``select_wire`` in place of ``select_time`` as
+                                                         an operand
+``select_time`` to the pick registers  A      31.5 ps    one more load on ``select_time``, the
+                                                         ``select_wire`` adder
+=====================================  =====  =========  ===============================================
+
+The successor's ``F`` ends the worst setup paths of run r11 (2.1 ps to
+14.4 ps on bits 23 to 21). The live bit 21 turns bit 21 of its adder from a
+half adder into a full adder, so it is the first path to read in the ECO's
+timing.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The ECO adds 149 flops:
+
+- 6 for the register and 6 for its copy;
+- 15 for the front wire length and 1 for bit 14 of the refill's;
+- 24 for ``select_wire``;
+- 97 for bit 21 of the front increment and of L1 and L2 in each of the 48
+  flows.
+
+The two multipliers keep their cells, and the selects sit at their outputs.
+The new cells go into the space kept free beside the tag unit and the weight
+memory, and bit 21 of L1 and L2 into the lookahead region.
+
+At least 97% of the standard cells must stay where they are. The share
+counts the standard cells of run r11's final database (taps, end caps,
+fillers and decaps left out) that the ECO database keeps with the same name,
+location and orientation, over the count of that start database. A removed
+cell counts as moved, and a resized cell that stays in place counts as
+unmoved. ``make unmoved-share`` measures it.
 
 RTL freeze
 ----------

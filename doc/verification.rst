@@ -67,8 +67,9 @@ watchdog ends a run that stalls.
 +--------------------------+------------------------------------------------------------------------+
 | test=cases group 2       | cases random_2, random_3, random_4, positions, near_tags               |
 +--------------------------+------------------------------------------------------------------------+
-| test=resets part=core    | rst_n at its minimum length in each cycle of a register access and of  |
-|                          | an enqueue, after random traffic; SLVERR during the sweep; the first   |
+| test=resets part=core    | rst_n at its minimum length in each cycle of a register access, at     |
+|                          | both phases of axi_clk, and of an enqueue, after random traffic; the   |
+|                          | edge and code of each response; SLVERR during the sweep; the first     |
 |                          | access and enqueue after it                                            |
 +--------------------------+------------------------------------------------------------------------+
 | test=resets part=axi     | axi_rst_n alone and both resets together over the same offsets, with   |
@@ -161,10 +162,10 @@ seen to fail once on a bad input.
 Known gaps
 ----------
 
-The mutant check catches 29 of 30 mutants over all modules and 19 of 20 in
-control logic (``signoff run --only lock,design,bench,coverage,mutants``, on
-the RTL of commit fc76c09). Four survivors of the run before it are now
-caught:
+The mutant check catches 29 of 30 mutants over all modules and 20 of 20 in
+control logic (``signoff run --only bench,coverage,mutants``, on the RTL of
+commit fc76c09 with the present bench). Five survivors of earlier runs are
+now caught:
 
 ==================================================  ====================  =================================
 mutant                                              caught by             how
@@ -173,35 +174,34 @@ age compare of flow 15 stuck at 0 (never marked)    test=cases group 1    case e
 epoch stamp of flow 18 stuck at 1                   test=cases group 1    case epochs, second landing
 pick condition of flow 34 stuck at 1                test=cases group 1    case epochs, third landing
 full flag of flow 1 stuck at 0                      test=flows            every flow filled to 64
+reset term of ``core_ready`` stuck at 1             test=resets core      edge of the SLVERR response
 ==================================================  ====================  =================================
 
 Before the case epochs, the model with the matching fault in flow 15, 18 or
 34 sent the same order as without it in every case, as the RTL did.
 
-Two survivors remain:
+The reset term of ``core_ready``, stuck at 1, keeps ``core_ready`` high for
+one more ``clk`` cycle after the core reset acts. It changes no response
+code. It only moves the edge at which the register port refuses an access in
+flight, and only when ``rst_n`` is first sampled low between two ``axi_clk``
+edges, where the SLVERR comes at ``clk`` edge 5 instead of edge 3. The resets
+run now holds every response of an access in flight to the edge that the
+interface page gives (Resets). It starts each access on an ``axi_clk`` edge,
+so that the offsets of the reset alternate between the two phases, and it
+fails unless the part has met a response at each of edges 1 to 4 and an
+access taken after the refusal began. On a copy of the RTL with the term
+removed, ``test=resets part=core`` failed with "core reset 2 cycles into a
+write: SLVERR at edge 5, expected at edge 3 for an address taken at edge 1".
 
-- Bit 47 of the flow state write mask stuck at 0 is equivalent. The bit lies
-  in the unused field (bits 63:36) of the flow state word, which no logic
-  reads, so its write mask cannot change any output. Sign-off cannot prove it,
-  because its proof cuts the memory out.
-- The reset term of ``core_ready`` stuck at 1 keeps ``core_ready`` high for
-  one more ``clk`` cycle after the core reset reaches the core. An access in
-  flight then gets its SLVERR one ``axi_clk`` cycle later, and no response
-  code changes. The interface page gives the edge at which the core reset
-  reaches the core (two ``clk`` edges after ``rst_n`` falls), which decides
-  between OKAY and SLVERR, but not the ``axi_clk`` edge at which the SLVERR
-  response is presented, so the bench checks the code and not the cycle. To
-  test this exactly, the page would have to give, counted from the ``clk``
-  edge at which ``rst_n`` is first sampled low, the first ``axi_clk`` edge at
-  which the register port answers SLVERR by itself, and the number of
-  ``axi_clk`` edges from there to ``s_axi_bvalid`` or ``s_axi_rvalid`` for an
-  access taken before it and for one taken after it.
+One survivor remains, and it is equivalent. Bit 47 of the flow state write
+mask, stuck at 0, lies in bits 63:36 of the flow state word, which are
+unused. The write data is zero there, and the pipeline reads only bits 35:0
+of the memory's output (tail, head and ``F_last``), so whether bit 47 is
+written or kept reaches no logic and no output. Sign-off cannot prove it,
+because its proof cuts the memory out.
 
 Other limits of the bench:
 
-- The bench allows up to 6 cycles after ``rst_n`` falls for an access to be
-  answered OKAY, since the specification measures "in flight" from the
-  synchronized reset and gives no response latency.
 - The queue banks' reads and writes are not compared with the model. The
   bench sees only the block's ports, and sign-off's bench rules forbid
   reaching inside the design, so an extra bank read whose data nothing uses

@@ -62,7 +62,6 @@ module doorway_txs_tb;
   localparam int SWEEP_CYCLES     = 64;
   localparam int READY_LATEST     = 100;  // cycles from rst_n release to enq_ready
   localparam int AXI_TIMEOUT      = 4000; // axi_clk cycles
-  localparam int RESET_REACH      = 6;    // clk cycles in which a core reset may still let a response pass
   localparam int CASE_TAIL        = 200;
 
   // CLOCKS AND PHASES
@@ -1756,6 +1755,33 @@ module doorway_txs_tb;
   localparam int RESET_AXI  = 2;
   localparam int RESET_BOTH = 3;
 
+  int response_edges [1:4] = '{0, 0, 0, 0};   // responses in flight at a core reset, by the edge at which they rose
+  int refused_taken = 0;                       // accesses taken once the refusal began
+
+  // The first axi_clk rising edge after a clk edge. The clocks start together at cycle 0, so axi_clk rises at the clk
+  // edges of even cycles.
+  function automatic int axi_edge_after(input int clk_edge);
+    return clk_edge + 1 + (clk_edge + 1) % 2;
+  endfunction
+
+  // Follows one register access at the axi_clk edges: the clk edge that took its address and the edge at which its
+  // response rose. Both stay -1 when that edge is not seen.
+  task automatic watch_access(input bit reading, output int taken, output int rose);
+    int edges;
+    taken = -1;
+    rose = -1;
+    edges = 0;
+    while (rose < 0 && edges <= AXI_TIMEOUT) begin
+      @(sample_ev);
+      if (axi_edge_ahead()) begin
+        if (taken >= 0 && (reading ? s_axi_rvalid : s_axi_bvalid) === 1'b1) rose = cycle - 1;
+        if (taken < 0 && (reading ? s_axi_arvalid && s_axi_arready === 1'b1 : s_axi_awvalid && s_axi_awready === 1'b1))
+          taken = cycle + 1;
+        edges = edges + 1;
+      end
+    end
+  endtask
+
   function automatic logic [31:0] random_weight_word();
     int pick;
     logic [31:0] word;
@@ -1807,6 +1833,10 @@ module doorway_txs_tb;
     int asserted;
     int answered;
     int other;
+    int taken;
+    int rose;
+    int reach;
+    int expected;
     logic [31:0] value;
     logic [31:0] old_weight;
     logic [31:0] data;
@@ -1829,7 +1859,10 @@ module doorway_txs_tb;
       s_axi_bready = 1'b0;
       s_axi_rready = 1'b0;
     end
-    tick(1);
+    // A core reset part starts each access on an axi_clk edge, so an even offset puts edge 0 between axi_clk edges
+    // and an odd one on an axi_clk edge.
+    if (which == RESET_CORE) axi_align();
+    else tick(1);
     fork
       begin
         if (reading) begin
@@ -1839,6 +1872,9 @@ module doorway_txs_tb;
           axi_write(weight_address(flow), value, 4'hF, resp, done);
           answered = last_b_cycle;
         end
+      end
+      begin
+        if (which == RESET_CORE) watch_access(reading, taken, rose);
       end
       begin
         tick(offset);
@@ -1867,17 +1903,28 @@ module doorway_txs_tb;
     end
 
     // ACCESS IN FLIGHT
+    // Edges count from edge 0, the first clk edge with rst_n low. A response that rose up to edge 2 is the core's
+    // own. From the first axi_clk edge after edge 2 the port refuses by itself: an access taken before that edge is
+    // answered SLVERR at it, one taken at it or later at the next axi_clk edge.
     if (which == RESET_CORE) begin
-      if (!done)
+      reach = asserted + 3;
+      expected = taken < axi_edge_after(reach) ? axi_edge_after(reach) : taken + 2;
+      if (!done || taken < 0 || rose < 0)
         fail($sformatf("%s: no response", label));
-      else if (resp === OKAY && answered > asserted + RESET_REACH)
-        fail($sformatf("%s: OKAY %0d cycles after rst_n was asserted", label, answered - asserted));
-      else if (resp === OKAY && reading && data !== old_weight)
+      else if (rose <= reach && resp !== OKAY)
+        fail($sformatf("%s: answered %0d at edge %0d, before the core reset acted", label, resp, rose - asserted - 1));
+      else if (rose <= reach && reading && data !== old_weight)
         fail($sformatf("%s: OKAY with %08h, expected %08h", label, data, old_weight));
-      else if (resp === SLVERR && answered < asserted)
-        fail($sformatf("%s: SLVERR before the reset", label));
-      else if (resp === SLVERR && reading && data !== 32'd0)
+      else if (rose > reach && resp !== SLVERR)
+        fail($sformatf("%s: OKAY at edge %0d, after the core reset acted at edge 2", label, rose - asserted - 1));
+      else if (rose > reach && rose != expected)
+        fail($sformatf("%s: SLVERR at edge %0d, expected at edge %0d for an address taken at edge %0d", label,
+                       rose - asserted - 1, expected - asserted - 1, taken - asserted - 1));
+      else if (rose > reach && reading && data !== 32'd0)
         fail($sformatf("%s: SLVERR with data %08h", label, data));
+      if (done && taken < axi_edge_after(reach) && rose - asserted - 1 inside {[1:4]})
+        response_edges[rose - asserted - 1]++;
+      if (done && taken >= axi_edge_after(reach)) refused_taken++;
       if (done && answered < asserted) answered_before++;
       else if (done && resp === OKAY) begin
         answered_okay++;
@@ -1920,7 +1967,13 @@ module doorway_txs_tb;
     // ACCESS DURING SWEEP
     if (which == RESET_BOTH) axi_align();
     other = random_range(0, flows - 1);
-    reg_write(weight_address(other), random_weight_word());
+    fork
+      reg_write(weight_address(other), random_weight_word());
+      watch_access(1'b0, taken, rose);
+    join
+    if (rose != taken + 2)
+      fail($sformatf("%s: a write during the sweep was answered %0d cycles after its address was taken, expected 2",
+                     label, rose - taken));
     reg_check(REG_STATUS);
     if (core_up)
       fail($sformatf("%s: the sweep ended before the bench could test an access during it", label));
@@ -1970,9 +2023,15 @@ module doorway_txs_tb;
       $display("resets: %0d register port resets met a response held back by the master", held_responses);
       if (held_responses < 8) fail("too few register port resets met a response held back by the master");
     end
-    if (part_name != "axi")
+    if (part_name != "axi") begin
       $display("resets: of the accesses in flight at a core reset, %0d were answered before it, %0d with OKAY (at most %0d cycles) and %0d with SLVERR after it",
                answered_before, answered_okay, answered_latest, answered_error);
+      $display("resets: responses in flight at edges 1 to 4 after rst_n was asserted: %0d, %0d OKAY, %0d, %0d SLVERR; %0d accesses taken once the port refused",
+               response_edges[1], response_edges[2], response_edges[3], response_edges[4], refused_taken);
+      if (response_edges[1] == 0 || response_edges[2] == 0 || response_edges[3] == 0 || response_edges[4] == 0
+          || refused_taken == 0)
+        fail("the core resets missed an edge at which the response to an access in flight is decided");
+    end
   endtask
 
   // REGISTERS
