@@ -21,7 +21,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 ORFS_ARGS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) RTL_DIR=$(abspath $(RTL_DIR)) \
             NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all flow synth floorplan scan pdn place cts stitch route eco finish gds early check-floorplan check-chains congestion clean-flow
+.PHONY: all flow synth floorplan scan pdn place cts stitch route eco finish gds early check-floorplan check-chains chain-check congestion clean-flow
 
 all: flow
 flow: place
@@ -126,7 +126,11 @@ check-floorplan: place
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check-floorplan-$$(date +%Y%m%d-%H%M%S).log
 
 check-chains: stitch
-	$(STAGE_ENV) STITCH_DB=$(BUILD)/stitch.odb \
+	$(MAKE) --no-print-directory chain-check THREADS=$(THREADS) BUILD=$(BUILD)
+
+CHAIN_DB ?= $(BUILD)/stitch.odb
+chain-check:
+	$(STAGE_ENV) STITCH_DB=$(CHAIN_DB) \
 	  $(OPENROAD) scripts/check_chains.tcl 2>&1 | tee $(BUILD)/logs/check-chains-$$(date +%Y%m%d-%H%M%S).log
 
 congestion: place
@@ -242,9 +246,10 @@ slvt-share:
 	  2>&1 | tee $(BUILD)/logs/slvt-share-$$(date +%Y%m%d-%H%M%S).log
 
 UTILIZATION_DB ?= $(BUILD)/final.odb
+UTILIZATION_FLOORPLAN ?= $(BUILD)/floorplan.odb
 utilization:
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	DB=$(UTILIZATION_DB) FLOORPLAN_DB=$(BUILD)/floorplan.odb REPORT=$(BUILD)/reports/utilization.txt \
+	DB=$(UTILIZATION_DB) FLOORPLAN_DB=$(UTILIZATION_FLOORPLAN) REPORT=$(BUILD)/reports/utilization.txt \
 	  $(OPENROAD) scripts/utilization.tcl 2>&1 | tee $(BUILD)/logs/utilization-$$(date +%Y%m%d-%H%M%S).log
 
 # UNMOVED SHARE
@@ -257,14 +262,89 @@ unmoved-share:
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	START_DB=$(START_DB) DB=$(DB) REPORT=$(BUILD)/reports/unmoved_share.txt $(OPENROAD) scripts/unmoved_share.tcl \
 	  2>&1 | tee $(BUILD)/logs/unmoved-share-$$(date +%Y%m%d-%H%M%S).log
+	@if [ -f $(SIGNOFF_OUT)/report.json ]; then \
+	  python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	    print("\n".join("%-19s %s (sign-off, frozen)" % (name, figures.get(name, "not reported")) \
+	    for name in ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted")))' \
+	    $(SIGNOFF_OUT)/report.json | tee -a $(BUILD)/reports/unmoved_share.txt; \
+	else echo "unmoved-share: no sign-off report in $(SIGNOFF_OUT), so its frozen figures are not beside this one"; fi
+
+# ECO LEVEL
+# The per-packet overhead, made on the frozen database. The patches in eco/
+# go to a copy of the sources, the copy is synthesized, and the changed
+# registers' cones of that netlist are copied into the frozen final database
+# and into the frozen synthesis netlist (the ECO level's reference). The edit
+# stage places and routes the new cells; the ECO, finish and GDS stages of
+# the frozen flow then run on the ECO level's own folder.
+# make eco-level builds it; the targets below run with BUILD set to the ECO
+# level's folder and FROZEN to the frozen design's.
+ECO_BUILD ?= build/$(DESIGN)_eco
+FROZEN ?= build/$(DESIGN)
+ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.mem)) $(sort $(wildcard eco/*.patch))
+ECO_NETLIST_FILES = eco/eco_netlist.py eco/points.txt eco/dump_netlist.tcl eco/synth_netlist.tcl $(SETUP)
+ECO_DUMP = $(STAGE_ENV) $(OPENROAD) eco/dump_netlist.tcl
+
+.PHONY: eco-level eco-source eco-synth eco-netlist eco-edit eco-repair eco-finish eco-gds
+eco-level:
+	$(MAKE) --no-print-directory eco-gds BUILD=$(ECO_BUILD) FROZEN=$(BUILD) THREADS=$(THREADS)
+
+eco-source:
+	$(call stage,source,$(BUILD)/src/rtl/doorway_txs.sv,$(ECO_SOURCES),eco-source,\
+	  rm -rf $(BUILD)/src && mkdir -p $(BUILD)/src && cp -r rtl tb model tests $(BUILD)/src/ && \
+	  for patch in $(sort $(wildcard eco/*.patch)); do patch -p1 -d $(BUILD)/src --no-backup-if-mismatch < $$patch; done && \
+	  cd $(BUILD)/src && python3 model/gen_cases.py)
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth BUILD=$(BUILD)/patched RTL_DIR=$(BUILD)/src/rtl THREADS=$(THREADS)
+
+eco-netlist: eco-synth
+	$(call stage,netlist,$(BUILD)/synth.v,$(FROZEN)/final.odb $(FROZEN)/synth.v $(FROZEN)/reports/scan_chains.txt \
+	  $(BUILD)/patched/synth.v $(ECO_NETLIST_FILES),$(THREADS),\
+	  $(STAGE_ENV) DB=$(FROZEN)/final.odb DUMP=$(BUILD)/final_dump.txt $(ECO_DUMP) && \
+	  $(STAGE_ENV) NETLIST=$(FROZEN)/synth.v DUMP=$(BUILD)/synth_dump.txt $(ECO_DUMP) && \
+	  $(STAGE_ENV) NETLIST=$(BUILD)/patched/synth.v DUMP=$(BUILD)/patched_dump.txt $(ECO_DUMP) && \
+	  python3 eco/eco_netlist.py --mode synthesis --frozen $(BUILD)/synth_dump.txt --patched $(BUILD)/patched_dump.txt \
+	    --points eco/points.txt --tcl $(BUILD)/edit_synthesis.tcl --report $(BUILD)/reports/eco_netlist_synthesis.txt && \
+	  python3 eco/eco_netlist.py --mode layout --frozen $(BUILD)/final_dump.txt --patched $(BUILD)/patched_dump.txt \
+	    --points eco/points.txt --chains $(FROZEN)/reports/scan_chains.txt --chains-out $(BUILD)/reports/scan_chains.txt \
+	    --tcl $(BUILD)/edit_layout.tcl --report $(BUILD)/reports/eco_netlist_layout.txt && \
+	  $(STAGE_ENV) NETLIST=$(FROZEN)/synth.v EDIT_TCL=$(BUILD)/edit_synthesis.tcl OUT=$(BUILD)/synth.v \
+	    $(OPENROAD) eco/synth_netlist.tcl)
+
+eco-edit: eco-netlist
+	$(call stage,edit,$(BUILD)/route.spef,$(FROZEN)/final.odb $(BUILD)/edit_layout.tcl eco/edit.tcl $(SETUP) constraints/func.sdc,$(THREADS),\
+	  $(STAGE_ENV) START_DB=$(FROZEN)/final.odb EDIT_TCL=$(BUILD)/edit_layout.tcl $(OPENROAD) eco/edit.tcl)
+
+eco-repair: eco-edit
+	$(call stage,eco,$(BUILD)/eco.odb,$(BUILD)/route.odb $(BUILD)/route.spef $(SETUP) flow/eco.tcl constraints/func.sdc,$(THREADS),\
+	  $(STAGE_ENV) $(OPENROAD) flow/eco.tcl)
+
+eco-finish: eco-repair
+	$(call stage,finish,$(BUILD)/final.odb,$(BUILD)/eco.odb $(SETUP) flow/finish.tcl,$(THREADS),\
+	  $(STAGE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)
+
+eco-gds: eco-finish
+	$(call stage,gds,$(BUILD)/final.gds,$(BUILD)/final.def flow/stream_gds.py,$(GDS_ALLOW_EMPTY),\
+	  $(PYTHON_EXE) flow/stream_gds.py --def $(BUILD)/final.def --top $(DESIGN) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_LIBRARIES) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $(BUILD)/final.gds)
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off command on its results, and the
-# project's own scripts. Every step runs, and the summary line counts them.
+# project's own scripts, for the frozen design and then for the ECO level,
+# whose database starts from the frozen one. Every step runs, and the summary
+# line counts them.
 SIGNOFF_OUT ?= build/signoff
+ECO_SIGNOFF_OUT ?= build/signoff-eco
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = signoff-run four-state check-chains scan-flush scan-flush-self-test clock-tree slvt-share utilization
-.PHONY: signoff signoff-run
+ECO_SIGNOFF_STEPS = signoff-run four-state chain-check scan-flush scan-flush-self-test clock-tree slvt-share utilization \
+                    unmoved-share
+ECO_SIGNOFF_VARS = BUILD=$(ECO_BUILD) FROZEN=$(BUILD) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+                   RTL_DIR=$(ECO_BUILD)/src/rtl CHAIN_DB=$(ECO_BUILD)/final.odb UTILIZATION_FLOORPLAN=$(BUILD)/floorplan.odb \
+                   START_DB=$(BUILD)/final.odb DB=$(ECO_BUILD)/final.odb
+.PHONY: signoff signoff-run signoff-eco
 signoff: gds
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -272,27 +352,58 @@ signoff: gds
 	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) BUILD=$(BUILD); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
+	echo "signoff: ECO level"; \
+	if $(MAKE) --no-print-directory signoff-eco THREADS=$(THREADS); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "signoff: ECO level FAILED"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+signoff-eco: eco-level
+	@passed=0; failed=0; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	  echo "signoff-eco: $$step"; \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS) $(ECO_SIGNOFF_VARS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff-eco: $$step FAILED"; fi; \
+	done; \
+	echo "ECO level: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 signoff-run:
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) \
 	  2>&1 | tee $(BUILD)/logs/signoff-$$(date +%Y%m%d-%H%M%S).log
 
 # HAND-OFF VIEWS
 # The views of the final database for chip integration, each view or corner
 # in an OpenROAD session of its own. The IR-drop report is copied from the
-# sign-off run when that run read the same database.
+# sign-off run, which must have read the same database: SIGNOFF_OUT names its
+# output folder. A session also fails on a constraint query that matches
+# nothing. Every session runs, and the summary line counts them.
 HANDOFF = $(BUILD)/handoff
-HANDOFF_SESSIONS = physical sdc-func sdc-shift timing-func-ss timing-func-ff timing-shift-ss timing-shift-ff \
+HANDOFF_SESSIONS = physical sdc-func sdc-shift \
+                   timing-func-ss timing-func-tt timing-func-ff timing-shift-ss timing-shift-tt timing-shift-ff \
                    liberty-func-ss liberty-func-tt liberty-func-ff index
-.PHONY: handoff
+.PHONY: handoff handoff-views
 handoff:
-	@mkdir -p $(BUILD)/logs $(HANDOFF)
 	@failed=0; \
+	$(MAKE) --no-print-directory handoff-views THREADS=$(THREADS) BUILD=$(BUILD) SIGNOFF_OUT=$(SIGNOFF_OUT) || failed=1; \
+	$(MAKE) --no-print-directory handoff-views THREADS=$(THREADS) BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) || failed=1; \
+	test $$failed -eq 0
+
+handoff-views:
+	@mkdir -p $(BUILD)/logs $(HANDOFF)
+	@passed=0; failed=0; \
 	for session in $(HANDOFF_SESSIONS); do \
-	  $(STAGE_ENV) SESSION=$$session HANDOFF=$(HANDOFF) DESIGN=$(DESIGN) DB=$(BUILD)/final.odb GDS=$(BUILD)/final.gds \
-	    NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/eco.spef IR=$(SIGNOFF_OUT)/ir \
-	    $(OPENROAD) scripts/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff-$$session-$$(date +%Y%m%d-%H%M%S).log || failed=1; \
+	  log=$(BUILD)/logs/handoff-$$session-$$(date +%Y%m%d-%H%M%S).log; \
+	  start=$$(date +%s); \
+	  if $(STAGE_ENV) SESSION=$$session HANDOFF=$(HANDOFF) DESIGN=$(DESIGN) DB=$(BUILD)/final.odb GDS=$(BUILD)/final.gds \
+	       NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/eco.spef IR=$(SIGNOFF_OUT)/ir \
+	       $(OPENROAD) scripts/handoff.tcl 2>&1 | tee $$log \
+	     && ! grep -E '^\[WARNING STA-[0-9]+\] .*not found' $$log; then \
+	    result=passed; passed=$$((passed + 1)); \
+	  else \
+	    result=FAILED; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "handoff: $$session $$result in $$(( $$(date +%s) - start )) s, log $$log"; \
 	done; \
+	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

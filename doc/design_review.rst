@@ -102,7 +102,10 @@ Per-packet overhead ECO
 The ECO moves fairness to wire bytes, which changes the architecture, so its
 section of the plan and the interface changes were reviewed in the same way.
 Its tests are the runs test=overhead of its own testbench on the patched RTL,
-and its timing and unmoved share come from the ECO level's sign-off run.
+and its timing and unmoved share come from the ECO level's sign-off run. A
+second review of the same pages worked cases through the write rule, the
+selection loop, the spans, the resets and scan, and its findings are R2-1 to
+R2-6.
 
 +----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
 | finding              | failing case                       | severity | fix                                | covered by                         |
@@ -164,4 +167,50 @@ and its timing and unmoved share come from the ECO level's sign-off run.
 | for the wrong cycle  | was claimed for an addition done   |          | a whole cycle from registers       |                                    |
 |                      | in e2, and the e2 path had no      |          |                                    |                                    |
 |                      | figure                             |          |                                    |                                    |
++----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
+| R2-1 overhead added  | MAC stalled with the output buffer | medium   | none in the RTL, which uses        | the cases with MAC stalls          |
+| in a B cycle without | full, V = 1000, flow Y listed at   |          | select_wire only in a B cycle that | (deq_ready low at the start of a   |
+| a pick               | S = 1000 and flow X at S = 1010    |          | picks (V loads only then, and a B  | case, and the ready masks of       |
+|                      | with the smaller F: read as        |          | cycle without a pick compares      | random_1 to random_4, positions    |
+|                      | written, the plan compared against |          | against V); the selection loop and | and expiry), regenerated at        |
+|                      | V + 20 in the B cycle without a    |          | the selector's sums now say so     | overhead 20 for the ECO's          |
+|                      | pick, so X went out ahead of Y,    |          |                                    | testbench and compared with the    |
+|                      | and V could gain 20 in every       |          |                                    | model descriptor by descriptor     |
+|                      | stalled slot                       |          |                                    |                                    |
++----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
+| R2-2 write rule not  | a descriptor in e0 was said both   | medium   | the rule in stages: refused while  | run test=overhead part=write, with |
+| defined in cycles    | to refuse the write and to take    |          | a descriptor is in e1, or past e1  | the write's E at each edge from 3  |
+|                      | the new value; if ENQ_COUNT showed |          | and not counted in DEQ_COUNT       | before to 2 after an enqueue to an |
+|                      | a descriptor only from e2, a write |          | (ENQ_COUNT counts at the end of    | otherwise empty block, and around  |
+|                      | in its e1 would pass and its tags  |          | e1, DEQ_COUNT a cycle after the    | the last dequeue, at both slot     |
+|                      | would carry the old overhead       |          | transfer); the write is judged     | phases                             |
+|                      |                                    |          | from E + 2 to E + 3 and answered   |                                    |
+|                      |                                    |          | at E + 4, and the interface rows   |                                    |
+|                      |                                    |          | are given in clk edges from E      |                                    |
++----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
+| R2-3 outcome rows    | X held by a MAC stall and Y taken  | low      | the rows are exact and disjoint:   | run test=overhead part=write,      |
+| for OVERHEAD overlap | one edge after the write: both the |          | certain SLVERR, certain OKAY, and  | which applies the either row only  |
+|                      | SLVERR row and the either row      |          | either answer only where neither   | where neither other row does (an   |
+|                      | matched, so a bench could accept   |          | applies                            | enqueue at E - 2 or E - 1 to an    |
+|                      | an OKAY that the rule forbids      |          |                                    | otherwise empty block must give    |
+|                      |                                    |          |                                    | SLVERR)                            |
++----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
+| R2-4 idle F_last     | a 0-byte descriptor at weight 64.0 | low      | F_last has its own bound,          | the model's checks in every case   |
+| outside the span of  | picked at V = 0x100000, then V     |          | (V - 6,332,282, V + I], and is     | (S and F after every pick, F_last  |
+| live tags            | moved to 0x4FFFFF: F_last is       |          | compared only with V; the 3I + Lw  | at every new head), and cases      |
+|                      | 4,193,023 behind V, outside        |          | span covers the S and F of listed  | expiry and wrap                    |
+|                      | [V - I - Lw, V + 2I] and 8,403,195 |          | heads and the successor            |                                    |
+|                      | from a listed F at V + 2I          |          |                                    |                                    |
++----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
+| R2-5 reset text left | the Resets text said that rst_n    | low      | rst_n returns the enables to all   | runs test=registers and            |
+| the flows disabled   | clears the enables, against the    |          | ones and, on the ECO database,     | test=resets part=core (ENABLE0 and |
+|                      | register table's all ones, and     |          | OVERHEAD to 20                     | ENABLE1 read after the reset);     |
+|                      | left out OVERHEAD                  |          |                                    | OVERHEAD read after a core reset   |
+|                      |                                    |          |                                    | in the ECO's run test=overhead     |
++----------------------+------------------------------------+----------+------------------------------------+------------------------------------+
+| R2-6 scan of the new | 149 new flops with no chain named, | low      | each new flop is a scan flop on    | ECO level's sign-off: chain trace  |
+| flops not stated     | so the ECO database could leave    |          | the clock net of its sibling and   | and scan flush on the ECO database |
+|                      | them off the chains or put the     |          | follows it in its chain; all are   |                                    |
+|                      | register on chain 7 on axi_clk     |          | on clk, so the core chains grow by |                                    |
+|                      |                                    |          | their counts and chain 7 keeps 96  |                                    |
 +----------------------+------------------------------------+----------+------------------------------------+------------------------------------+

@@ -132,8 +132,8 @@ for:
 - an address at or above 0x200;
 - a ``WEIGHT`` register of a flow at or above ``FLOWS``;
 - a ``WEIGHT`` write whose ``s_axi_wstrb[2:0]`` is not all ones;
-- an ``OVERHEAD`` write while the block holds a descriptor, whatever its
-  strobes (ECO database, below);
+- an ``OVERHEAD`` write that finds a descriptor held, by the rule below,
+  whatever its strobes (ECO database);
 - any access while the core is in reset or in its state sweep (``STATUS``
   bit 0 low), and an access that was in flight when the core reset asserted.
 
@@ -143,10 +143,16 @@ read as zero.
 
 On the ECO database with 48 flows, ``ID`` reads 0x54580230. A core reset sets
 ``OVERHEAD`` to 20 with the other registers, and a reset of the register port
-alone keeps its value. A write to ``OVERHEAD`` is performed only in a core
-cycle in which ``ENQ_COUNT`` equals ``DEQ_COUNT`` and no descriptor is being
-counted into ``ENQ_COUNT``, so the value changes only while the block holds no
-descriptor. The table below gives the outcome at the ports.
+alone keeps its value. A write to ``OVERHEAD`` is refused while a descriptor
+is held, by the rule of the specification (section "Per-packet overhead
+(ECO)"). The table below gives the outcome at the ports in ``clk`` edges,
+counted from ``E``, the edge at which the write's address and data are taken.
+The core judges the write in the cycle from ``E + 2`` to ``E + 3``, and
+``s_axi_bvalid`` rises at ``E + 4``. The one exception is the first access
+after a reset of the register port that left a forwarded ``WEIGHT`` access
+in the core, which waits until that access is done. For such a write ``E``
+stands for the edge two before the cycle in which the core takes it, and
+``s_axi_bvalid`` rises at the first ``axi_clk`` edge after that cycle ends.
 
 Outcomes where requests meet
 ----------------------------
@@ -178,23 +184,22 @@ Outcomes where requests meet
 | flow                                         | acceptance cycle; the order is free                        |
 +----------------------------------------------+------------------------------------------------------------+
 | OVERHEAD write while a descriptor is held,   | SLVERR, no effect. This is certain when a descriptor that  |
-| on the ECO database                          | was taken and not discarded at a clk edge before the one   |
-|                                              | that takes the write's address and data is still unsent    |
-|                                              | when s_axi_bvalid rises                                    |
+| on the ECO database                          | was taken and not discarded at edge E - 1 or earlier is    |
+|                                              | still unsent after edge E + 1                              |
 +----------------------------------------------+------------------------------------------------------------+
 | OVERHEAD write with the block empty, on the  | OKAY, the new value is stored. This is certain when every  |
-| ECO database                                 | descriptor taken and not discarded was sent at or before   |
-|                                              | the edge that takes the write's address and data, and none |
-|                                              | is taken from that edge until s_axi_bvalid rises. Every    |
-|                                              | descriptor still unsent when s_axi_bvalid rises, and every |
-|                                              | one taken later, is charged with the new value, and its    |
-|                                              | pick advances V by it                                      |
+| ECO database                                 | descriptor that was taken and not discarded at edge E - 1  |
+|                                              | or earlier was sent at edge E + 1 or earlier, and none is  |
+|                                              | taken and not discarded at edge E or E + 1. Every          |
+|                                              | descriptor sent after edge E + 1 is charged with the new   |
+|                                              | value, and its pick advances V by it                       |
 +----------------------------------------------+------------------------------------------------------------+
-| OVERHEAD write that meets the last dequeue   | either answer, and the answer is binding as in the two     |
-| or an enqueue, on the ECO database (a        | rows above                                                 |
-| descriptor is sent after the edge that takes |                                                            |
-| the write, or taken at or after that edge,   |                                                            |
-| before s_axi_bvalid rises)                   |                                                            |
+| OVERHEAD write that meets an enqueue, on the | either answer, by the slot phase and by whether another    |
+| ECO database, where neither row above        | descriptor waits ahead of the new one. The answer is       |
+| applies                                      | binding as in the two rows above. This row applies when    |
+|                                              | every descriptor that was taken and not discarded at edge  |
+|                                              | E - 1 or earlier was sent at edge E + 1 or earlier, and    |
+|                                              | one taken at edge E or E + 1 is not discarded              |
 +----------------------------------------------+------------------------------------------------------------+
 | access during a core reset or sweep          | SLVERR, no effect                                          |
 +----------------------------------------------+------------------------------------------------------------+
@@ -217,8 +222,9 @@ Resets
 Both resets are asynchronous at the pins and active low.
 
 - ``rst_n`` must be held low for at least 4 ``clk`` cycles. It clears the
-  scheduler, every queue, the counters, the flags and the enables, sets
-  ``V`` to zero, and starts a 64-cycle sweep that clears the flow state memory
+  scheduler, every queue, the counters and the flags, returns the enables to
+  all ones and, on the ECO database, ``OVERHEAD`` to 20, sets ``V`` to zero,
+  and starts a 64-cycle sweep that clears the flow state memory
   and writes every weight to 64.0 (0x100000). ``enq_ready`` stays low until
   the sweep ends; the first cycle with ``enq_ready`` high is a B cycle of the
   slot (see the specification).

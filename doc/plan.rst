@@ -71,9 +71,11 @@ these bounds, and the proofs below hold there as written.
 Span of live tags
 ~~~~~~~~~~~~~~~~~
 
-The modulo compare is correct while every live tag lies within 2^23 of ``V``
-and of every other live tag. The live tags are the ``S`` and ``F`` of listed
-heads and of the successor, and ``F_last`` of flows that are not expired.
+The modulo compare is correct while the two tags of every compare lie within
+2^23 of each other. The live tags are the ``S`` and ``F`` of listed heads and
+of the successor, which are compared with ``V`` and with one another, and
+``F_last`` of flows that are not expired, which is compared only with ``V``
+(when a new head forms ``max(V, F_last)``).
 
 - Every ``S`` is formed at most ``I`` above the ``V`` of that moment. A new
   head gets ``max(V, F_last)`` with ``F_last <= V + I`` (below). A successor
@@ -91,11 +93,20 @@ heads and of the successor, and ``F_last`` of flows that are not expired.
   jump ``V`` before the head is listed, so a head can start up to one step of
   ``V`` behind it: ``S >= V - I - Lw``.
 
-So every live tag lies in ``[V - I - Lw, V + 2I]``, a span of
-``3I + Lw = 6,331,704``, which is 2,056,904 below 2^23. The reference model
-computes every tag and ``V`` as unbounded integers and checks these bounds on
-every pick and every new head. The RTL's modulo results must match it
-exactly, which the wraparound case shows.
+So the ``S`` and ``F`` of listed heads and of the successor lie in
+``[V - I - Lw, V + 2I]``, a span of ``3I + Lw = 6,331,704``, which is
+2,056,904 below 2^23. ``F_last`` has a bound of its own,
+``(V - 6,332,282, V + I]``: the upper end is given above, and the lower end
+in section "Idle-flow tag expiry". An idle flow's ``F_last`` can lie further
+behind ``V`` than any listed tag, and more than 2^23 from a listed ``F``, but
+both ends of its bound are within 2^23 of ``V``, the only tag it meets.
+
+The reference model computes every tag and ``V`` as unbounded integers. After
+every pick it checks that the ``S`` and ``F`` of listed heads keep to their
+bounds and span less than 2^23, and that no ``F_last`` of a flow that is not
+expired is above ``V + I``. At every new head it checks that ``F_last`` is
+less than 2^23 from ``V``. The RTL's modulo results must match it exactly,
+which the wraparound case shows.
 
 Idle-flow tag expiry
 ~~~~~~~~~~~~~~~~~~~~
@@ -234,10 +245,12 @@ n+2.A       A       multiply, and the refill lands at the end of the cycle
 
 Inside the lists some of this work is retimed without changing what the
 selection sees. The next A cycle's ``Vsel`` and each entry's compare against
-it are formed in the B cycle from the registered ``Vsel`` plus the overhead
-(``select_wire``) and the picked length, so the A cycle holds one compare an
-entry. A picked entry is found by its flow in the B cycle and masked from the
-next selection, then removed together with the next insertion. The start list
+it are formed in the B cycle, so the A cycle holds one compare an entry. In a
+B cycle that picks, they are formed from the registered ``Vsel`` plus the
+overhead (``select_wire``) and the picked length. In a B cycle without a pick
+(the output buffer was full), ``V`` keeps its value and they are formed
+against ``V``. A picked entry is found by its flow in the B cycle and masked
+from the next selection, then removed together with the next insertion. The start list
 takes new entries through a one-entry register, which counts as a candidate
 for ``Smin``.
 
@@ -388,9 +401,9 @@ for the reset to act, and one spare. ``axi_rst_n`` must be low for at least 4
 ``axi_clk`` cycles. In ``shift`` both pins are held high and the asynchronous
 clears are forced off by ``scan_en``.
 
-A core reset clears the scheduler, the queues, ``V``, the counters and the
-configuration, and starts the 64-cycle sweep of the flow state and weight
-memories. A reset of the register port alone aborts the access in flight and
+A core reset clears the scheduler, the queues, ``V`` and the counters,
+returns the configuration to its reset values, and starts the 64-cycle sweep
+of the flow state and weight memories. A reset of the register port alone aborts the access in flight and
 keeps the configuration and the traffic.
 
 Transfer between the clocks
@@ -426,9 +439,10 @@ stripes of equal count, a leaf on a cut going partly to each side. Each chain
 runs west through the leaves of the lower half of its stripe and back east
 through those of the upper half, walking a leaf's flops in columns of 4 um,
 so that it starts and ends near the scan pins in the middle of the east edge.
-The ``axi_clk`` flops form chain 7 in the same way. At 48 flows the ``clk``
-chains hold 1,803 or 1,804 flops and chain 7 holds 96. The chains invert at
-every flop, because SDFH has only QN.
+The ``axi_clk`` flops form chain 7 in the same way. In run r11 the seven
+``clk`` chains hold 1,817 flops each (1,803 or 1,804 before the
+selection-loop change) and chain 7 holds 96. The chains invert at every
+flop, because SDFH has only QN.
 
 Clock gates (``txs_clock_gate``, ICGx1, test enable tied to ``scan_en``) gate
 groups of list entries, lookahead entries, pipeline registers and counters.
@@ -598,21 +612,54 @@ read the copy, which keeps the wire from the west band off them.
 Write rule
 ~~~~~~~~~~
 
-A write to ``OVERHEAD`` is performed only in a core cycle in which
-``ENQ_COUNT`` equals ``DEQ_COUNT`` and no descriptor is being counted into
-``ENQ_COUNT``. Any other write is answered SLVERR and has no effect,
-whatever its strobes. Reads are served as for every register.
+A write to ``OVERHEAD`` is judged in the core cycle ``W`` in which
+``txs_config`` takes it from the register port. It is refused, answered SLVERR
+with no effect whatever its strobes, when in ``W`` an accepted descriptor is
+in its ``e1``, or has passed ``e1`` and is not yet counted in ``DEQ_COUNT``.
+Otherwise it is performed, and the register holds the new value from
+``W + 1``. Reads are served as for every register.
 
-The value therefore changes only while the block holds no descriptor. Every
-tag of a held descriptor and every advance of ``V`` use one value, so ``V``
-cannot drift from the tags of backlogged flows through a change of the
-overhead. A descriptor whose ``e0`` is the write's cycle is not yet counted,
-and it takes the new value, which the copy holds from its ``e2``. The
+The RTL forms the rule from the event counters. ``enq_accept`` is registered
+at the end of an accepted descriptor's ``e0``, so it is high in its ``e1``,
+and ``ENQ_COUNT`` counts the descriptor at the end of ``e1``. ``deq_transfer``
+is registered at the end of the cycle of a transfer on the dequeue port, so
+``DEQ_COUNT`` counts the descriptor at the end of the next cycle. A write is
+performed only when, in ``W``, ``ENQ_COUNT`` equals ``DEQ_COUNT`` and
+``enq_accept`` is low. Note that the flow's own count, which the ``e0`` checks
+read, rises a cycle earlier, at the end of ``e0``.
+
+A performed write therefore finds every descriptor whose ``e0`` came before
+``W`` already sent, so no descriptor charged with the old value is left in the
+block. A descriptor whose ``e0`` is ``W`` or later, including one still in the
+input register or the waiting entry, takes the new value. Its wire length is
+formed from the copy in its ``e2``, or for a bank-bound one in its refill's
+``n+1.B``, both from ``W + 2`` on, and the copy holds the new value from
+``W + 2``. Its pick is in ``e6`` or later, and its B cycle reads
+``select_wire``, which adds the new value from ``W + 2``. Every tag of a held
+descriptor and every advance of ``V`` use one value, so ``V`` cannot drift
+from the tags of backlogged flows through a change of the overhead. The
 ``F_last`` of an idle flow may come from an earlier value, but ``I`` and
 ``Lw`` are taken at the largest overhead, so the bounds of sections "Span of
-live tags" and "Idle-flow tag expiry" hold for any sequence of values. The
-interface page gives the outcome at the ports, including a write that meets
-the last dequeue or an enqueue.
+live tags" and "Idle-flow tag expiry" hold for any sequence of values.
+
+At the ports, we count ``clk`` edges from ``E``, the ``axi_clk`` edge that
+takes the write's address and data, which is also a ``clk`` edge. The slave
+holds the access from ``E`` and raises ``req`` at the next ``axi_clk`` edge,
+``E + 2``, when the core is out of reset and sweep (``ack`` of the access
+before has fallen long before). The core takes it in the cycle from ``E + 2``
+to ``E + 3``, which is ``W``, raises ``ack`` at ``E + 3``, and
+``s_axi_bvalid`` rises at ``E + 4``. ``W`` is later only for the first access
+after a reset of the register port that left a forwarded ``WEIGHT`` access
+waiting for the weight memory. The core takes nothing until that access is
+done, and ``W`` is then the first cycle from ``E + 2`` on after it. A
+descriptor taken on the enqueue port at edge ``t`` has its ``e0`` in the cycle
+that ends at ``t + 1``, ``t + 2`` or ``t + 3``, by the slot phase and by
+whether another descriptor waits ahead of it, and a descriptor sent at edge
+``s`` is counted in ``DEQ_COUNT`` at ``s + 1``. So a descriptor taken at
+``E - 1`` or earlier, and not discarded, refuses the write unless it was sent
+at ``E + 1`` or earlier, one taken at ``E`` or ``E + 1`` may refuse it, and
+one taken at ``E + 2`` or later never does. The interface page gives the
+outcomes at the ports from these figures.
 
 Increment and widths
 ~~~~~~~~~~~~~~~~~~~~
@@ -680,7 +727,11 @@ The sums go where the schedule has room:
   cycle ``select_wire`` holds ``Vsel`` plus the overhead. It replaces
   ``select_time`` in the B cycle's five sums (the advance of ``V`` and the
   four compares against the updated ``V``), which keep three operands.
-  ``select_time`` keeps its other uses.
+  These sums are used only in a B cycle that picks. ``V`` loads only on a
+  pick, and a B cycle without a pick compares the candidates against ``V``,
+  as on the frozen database. The overhead is therefore added only in a slot
+  that picks, and a MAC stall does not move ``V``. ``select_time`` keeps its
+  other uses.
 
 Timing
 ~~~~~~
@@ -732,6 +783,19 @@ fillers and decaps left out) that the ECO database keeps with the same name,
 location and orientation, over the count of that start database. A removed
 cell counts as moved, and a resized cell that stays in place counts as
 unmoved. ``make unmoved-share`` measures it.
+
+Scan
+~~~~
+
+The new flops are scan flops (SDFH), like every other flop. Each one is
+paired with a frozen flop on the same clock net whose name is nearest its own
+(its sibling), and joins the sibling's chain directly after it, or after the
+new flops that already follow it. Every new flop is clocked by ``clk``, so
+all 149 go to the seven core chains, and chain 7 on ``axi_clk`` keeps its 96
+flops. Each core chain grows by the new flops whose siblings it holds, and
+the chains are not balanced again. The netlist step of the ECO level writes the chain list with
+the new lengths, and the ECO level's sign-off runs the chain trace and the
+scan flush on the ECO database.
 
 RTL freeze
 ----------

@@ -10,9 +10,9 @@ file mkdir $handoff
 
 # CORNERS
 # A view or report of one corner is written with that corner alone loaded.
-# The constraints of a mode are written as the routed stages read them, with
-# both sign-off corners loaded, so that each port's reference register is the
-# one nearest the mean clock arrival at SS and at FF.
+# The constraints of a mode are written with both sign-off corners loaded, as
+# in the routed stages, so that each port's reference register is the one
+# nearest the mean clock arrival at SS and at FF.
 switch $step {
   timing - liberty {
     if {$corner ni {ss tt ff}} {
@@ -36,18 +36,32 @@ if {$step eq "liberty" && $mode ne "func"} {
 # the three timing views and writes the folder's README.
 if {$step eq "index"} {
   set failures {}
-  set views [list $design.gds $design.v $design.spef $design.lef pin_order.txt ${design}_func.sdc ${design}_shift.sdc]
+  set views [list $design.gds $design.v $design.spef $design.lef pin_order.txt ${design}_func.sdc ${design}_shift.sdc \
+    ir/VDD.txt ir/VSS.txt ir/checks.txt]
   foreach corner {ss tt ff} {
-    lappend views ${design}_$corner.lib
+    lappend views ${design}_$corner.lib ${design}_$corner.spef
   }
   foreach mode {func shift} {
-    foreach corner {ss ff} {
+    foreach corner {ss tt ff} {
       lappend views timing/${mode}_$corner.txt
     }
   }
   foreach view $views {
     if {![file exists $handoff/$view] || [file size $handoff/$view] == 0} {
       lappend failures "$view is missing or empty"
+    }
+  }
+
+  # The flow's own fanout limit is no part of a mode's constraints.
+  foreach mode {func shift} {
+    set path $handoff/${design}_$mode.sdc
+    if {[file exists $path]} {
+      set file [open $path]
+      set text [read $file]
+      close $file
+      if {[regexp -line {^set_max_fanout} $text]} {
+        lappend failures "${design}_$mode.sdc holds set_max_fanout"
+      }
     }
   }
 
@@ -142,11 +156,6 @@ if {$step eq "index"} {
   puts "outputs compared at three corners: [dict size $outputs], out of order: $slower"
 
   # README
-  set ir_present [llength [glob -nocomplain $handoff/ir/*.txt]]
-  set ir_note "No static IR-drop report of this database was found. It is written by the sign-off run (signoff run, make signoff-run) in the ir folder of its output."
-  if {$ir_present} {
-    set ir_note "The static IR-drop reports in ir/ are those of the sign-off run on this database, at 0.63 V."
-  }
   set conditions {}
   foreach corner {ss tt ff} {
     set path $handoff/${design}_$corner.lib
@@ -165,34 +174,38 @@ if {$step eq "index"} {
     file content \
     $design.gds layout \
     $design.v "final netlist, without taps, fill and decaps" \
-    $design.spef "extracted parasitics of the final routing, for every corner" \
+    $design.spef "extracted parasitics of the final routing" \
+    ${design}_CORNER.spef "links to $design.spef for SS, TT and FF" \
     ${design}_func.sdc "functional constraints as read on the final database" \
     ${design}_shift.sdc "scan shift constraints as read on the final database" \
     $design.lef abstract]
   foreach corner {ss tt ff} {
     lappend table ${design}_$corner.lib "timing view at [dict get $conditions $corner]"
   }
-  lappend table timing/MODE_CORNER.txt "setup and hold reports of each mode at SS and FF"
-  if {$ir_present} {
-    lappend table ir/NET.txt "static IR drop of each supply net, with the sign-off verdict in ir/checks.txt"
-  }
-  lappend table pin_order.txt "signal pins by edge, in order along each edge"
+  lappend table timing/MODE_CORNER.txt "setup and hold reports of each mode at SS, TT and FF" \
+    ir/NET.txt "static IR drop of each supply net at SS, from the sign-off run" \
+    ir/checks.txt "sign-off's power and IR-drop verdicts" \
+    pin_order.txt "signal pins by edge, in order along each edge"
   set hash [lindex [exec sha256sum $db_path] 0]
   set readme [open $handoff/README.txt w]
-  puts $readme "Hand-off views of $design, written from [file tail $db_path] (sha256 $hash).\n"
+  puts $readme "Hand-off views of $design, written from $db_path (sha256 $hash).\n"
   foreach {name content} $table {
     puts $readme [format "%-28s %s" $name $content]
   }
   puts $readme "
 The platform's extraction rules hold one process corner, so the flow extracts
-one SPEF, and that file is used at SS, TT and FF alike.
+one SPEF, and that file serves SS, TT and FF alike. The three corner files
+are links to it. The drivers that the timing reports count as unannotated
+have no load: clock-tree dummy loads, unused cell and memory outputs, and the
+unread address bits 1:0 of the register port.
 
 The constraints have propagated clocks. Port delays count from a reference
 register near the mean clock arrival, chosen with SS and FF loaded. Times are
 in ps and capacitances in fF.
 
 Signal pins are on M4 and M5, and the supply pins VDD and VSS on M8 and M9.
-The abstract blocks every layer over the whole block outside the pins.
+The abstract blocks every layer over the whole block outside the pins. It
+allows the mirrored orientations (SYMMETRY X Y) and no 90-degree turn.
 
 Each timing view was written in a session with only its own corner's Liberty
 loaded, from the functional constraints without a driving cell on clk and
@@ -205,9 +218,12 @@ plain input pins without arcs.
 OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
 the shift reports leave the registers behind the gates untimed. Each report
 gives their count on its second line. Sign-off times every register in both
-modes.
+modes. Sign-off judges setup at SS and hold at FF. The TT reports are given
+for reference.
 
-$ir_note"
+The static IR-drop reports in ir/ are those of the sign-off run that read this
+database (its report names the same sha256), at 0.63 V with the workload's
+power and the macro powers of the specification."
   close $readme
 
   puts ""
@@ -237,20 +253,36 @@ if {$step eq "physical"} {
   }
 
   # The extraction rules of the kit hold a single process corner, so the
-  # flow's one SPEF stands for every corner. Rules with more corners would
-  # need one extraction each.
+  # flow's one SPEF stands for every corner. Each corner's name is a link to
+  # it. Rules with more corners would need one extraction each.
   set rules [open $platform/rcx_patterns.rules]
   set models [regexp -all -line {^DensityModel } [read $rules]]
   close $rules
   if {$models != 1} {
     error "$platform/rcx_patterns.rules holds $models process corners: extract one SPEF for each"
   }
+  foreach corner {ss tt ff} {
+    file delete $handoff/${design}_$corner.spef
+    file link -symbolic $handoff/${design}_$corner.spef $design.spef
+  }
+  puts "linked ${design}_ss.spef, ${design}_tt.spef and ${design}_ff.spef to $design.spef"
 
   # ABSTRACT
   # Every layer is blocked over the whole block, so the top routes neither
   # signals nor supplies across it and meets the block only at its pins.
+  # The block may be mirrored about either axis but never turned by 90
+  # degrees, which would turn its gates and its pin and supply layers.
   set lef $handoff/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  if {[regsub -line {^(  SIZE [^;]+;)$} $text "\\1\n  SYMMETRY X Y ;" text] != 1} {
+    error "$lef: no single SIZE line to put the symmetry after"
+  }
+  set file [open $lef w]
+  puts -nonewline $file $text
+  close $file
   puts "wrote $lef"
 
   # Layers of each pin in the abstract against the database.
@@ -336,38 +368,44 @@ if {$step eq "physical"} {
 
   # IR DROP
   # Taken from the sign-off run only when that run read this very database.
+  # Without it the hand-off is incomplete.
   set ir $::env(IR)
   set summary [file join [file dirname $ir] report.json]
   file delete -force $handoff/ir
-  if {[file exists $summary] && [llength [glob -nocomplain $ir/*.log]]} {
+  if {![file exists $summary] || ![llength [glob -nocomplain $ir/*.log]]} {
+    lappend failures "no sign-off IR-drop result in $ir (signoff run writes it)"
+  } else {
     package require json
     set file [open $summary]
     set report [json::json2dict [read $file]]
     close $file
     set hash [lindex [exec sha256sum $db_path] 0]
     if {$hash ni [dict values [dict get $report inputs]]} {
-      puts "IR drop: $summary is of another database, not copied"
+      lappend failures "$summary is of another database than $db_path"
+    } elseif {![dict exists $report checks ir items] || ![dict exists $report checks power items]} {
+      lappend failures "$summary has no power or IR-drop check"
     } else {
       file mkdir $handoff/ir
       foreach log [glob $ir/*.log] {
         file copy $log $handoff/ir/[file rootname [file tail $log]].txt
       }
       set file [open $handoff/ir/checks.txt w]
-      foreach item [dict get $report checks ir items] {
+      foreach item [concat [dict get $report checks power items] [dict get $report checks ir items]] {
         puts $file "[dict get $item name]: [dict get $item status], [dict get $item text]"
+      }
+      foreach note [dict get $report checks ir notes] {
+        puts $file $note
       }
       close $file
       puts "IR drop: copied from $ir\n[exec cat $handoff/ir/checks.txt]"
     }
-  } else {
-    puts "IR drop: no sign-off result in $ir; signoff run writes it"
   }
 
   foreach failure $failures {
     puts "FAIL: $failure"
   }
   if {[llength $failures]} {
-    error "abstract or pin order wrong: [llength $failures] failures"
+    error "physical views incomplete: [llength $failures] failures"
   }
   exit
 }
@@ -381,6 +419,8 @@ set ::clock_tree_built 1
 # The timing views must not count the clock ports' driving cell into their
 # arcs, so they are written from a copy of the functional constraints, made
 # here, in which the driving cell is set on every input but the clocks.
+# The constraints are read with plain read_sdc, so that the flow's own fanout
+# limit, which read_constraints adds, stays out of the views and reports.
 if {$step eq "liberty"} {
   set file [open constraints/func.sdc]
   set text [read $file]
@@ -396,7 +436,7 @@ if {$step eq "liberty"} {
 } else {
   set constraints constraints/$mode.sdc
 }
-read_constraints $constraints
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 set_cmd_units -time ps -capacitance fF
 
