@@ -146,7 +146,7 @@ model:
 	python3 model/gen_cases.py --check
 
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(THREADS)
 
 # TAG COMPARE PROOF
 # The compare tree is proved equal to the package's modulo compare for every
@@ -186,17 +186,61 @@ copies-check:
 	test $$failed -eq 0
 
 # CI
-# Every step runs, and the summary line counts them.
-CI_STEPS = model compare-proof copies-check four-state function place early check-floorplan
+# The flow to the placed database runs beside the checks that need no layout,
+# the flow with THREADS and the checks with CI_CHECK_THREADS, so a run uses at
+# most the sum of the two. Each step writes its own log, which is printed
+# when the step ends. Every step runs, and the summary line counts them. The
+# steps after place fail without running when place fails, because make would
+# otherwise build the placement again for each of them. CI_FLOW_ENV is put
+# in the environment of the flow's stages only, never of signoff.
+CI_CHECKS = model compare-proof copies-check four-state function eco-function eco-early
+CI_FLOW = place early check-floorplan
+CI_STEPS = $(CI_CHECKS) $(CI_FLOW)
+CI_CHECK_THREADS ?= 4
+CI_FLOW_ENV ?=
+CI_LOGS = $(BUILD)/logs/ci
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	run_step() { \
+	  local step=$$1 threads=$$2 needed=$$3 environment=$$4 begun=$$(date +%s) result=FAILED; \
+	  if [ -n "$$needed" ] && ! grep -q '^passed' $(CI_LOGS)/$$needed.result; then \
+	    echo "not run: $$needed failed" > $(CI_LOGS)/$$step.log; \
+	  else \
+	    echo "ci: $$step started, THREADS=$$threads$${environment:+ $$environment}" | flock $(CI_LOGS)/print.lock cat; \
+	    env $$environment $(MAKE) --no-print-directory $$step THREADS=$$threads > $(CI_LOGS)/$$step.log 2>&1 && result=passed; \
+	  fi; \
+	  echo "$$result $$(( $$(date +%s) - begun ))" > $(CI_LOGS)/$$step.result; \
+	  { echo "ci: $$step"; cat $(CI_LOGS)/$$step.log; \
+	    echo "ci: $$step $$result after $$(( $$(date +%s) - begun )) s"; } | flock $(CI_LOGS)/print.lock cat; \
+	}; \
+	{ for step in $(CI_CHECKS); do run_step $$step $(CI_CHECK_THREADS); done; } & \
+	{ run_step place $(THREADS) "" "$(CI_FLOW_ENV)"; for step in $(filter-out place,$(CI_FLOW)); do run_step $$step $(THREADS) place; done; } & \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	  result=FAILED; seconds=0; \
+	  [ -f $(CI_LOGS)/$$step.result ] && read -r result seconds < $(CI_LOGS)/$$step.result; \
+	  printf 'ci: %-16s %-7s %5d s\n' $$step $$result $$seconds; \
+	  if [ $$result = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ECO LEVEL IN CI
+# The ECO level's patched copy and its synthesis need no layout, so CI runs
+# its bench, coverage and mutants on the copy and its early check on the
+# patched netlist.
+.PHONY: eco-function eco-early
+eco-function:
+	$(MAKE) --no-print-directory eco-source BUILD=$(ECO_BUILD)
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco-function \
+	  -j $(THREADS)
+
+eco-early:
+	$(MAKE) --no-print-directory eco-synth BUILD=$(ECO_BUILD) THREADS=$(THREADS)
+	signoff run signoff/$(DESIGN)_eco.toml --early $(ECO_BUILD)/patched/synth.v --out build/signoff-eco-early -j $(THREADS)
 
 # FOUR-STATE RESET
 # Icarus with the RTL, the SRAM models and behavioural models of the two kit

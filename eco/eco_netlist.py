@@ -158,6 +158,7 @@ class Model:
 
     def evaluate(self, net):
         stack = [net]
+        expanded = set()
         netlist = self.netlist
         while stack:
             current = stack[-1]
@@ -193,6 +194,9 @@ class Model:
             missing = [netlist.pins[(name, p)][1] for p in inputs
                        if netlist.pins[(name, p)][1] is not None and netlist.pins[(name, p)][1] not in self.signature]
             if missing:
+                if current in expanded:
+                    raise ValueError(f'combinational loop through {current} at cell {name}')
+                expanded.add(current)
                 stack.extend(missing)
                 continue
             values = {}
@@ -405,7 +409,10 @@ def run_edits(frozen, patched, library, points, mode, report, banned):
         report.append(f'  gone from the patched netlist: {key}')
 
     # ANCHORS
+    # A retarget's new cone may read the old value only at a root of its
+    # buffer tree, since the tree itself moves to the new value.
     anchors = {}
+    root_anchors = {}
 
     def find_anchors(model):
         anchors.clear()
@@ -468,14 +475,14 @@ def run_edits(frozen, patched, library, points, mode, report, banned):
             return result
         value = patched_model.signature[net]
         allow_anchor = allow_anchor and net not in banned
-        usable = anchors.get(value, []) if allow_anchor else []
+        usable = root_anchors.get(value, anchors.get(value, [])) if allow_anchor else []
         if usable:
             result = choose(usable, near)
             edit.memo[net] = result
             edit.anchored[net] = result
             edit.reasons['anchored'] += 1
             return result
-        opposite = anchors.get(value ^ MASK, []) if allow_anchor else []
+        opposite = root_anchors.get(value ^ MASK, anchors.get(value ^ MASK, [])) if allow_anchor else []
         if opposite:
             source = choose(opposite, near)
             cell = edit.add_cell('INVx1_ASAP7_75t_R', location=near)
@@ -605,13 +612,33 @@ def run_edits(frozen, patched, library, points, mode, report, banned):
                 raise ValueError(f'no register matches {point["pattern"]}')
         elif point['filter'] != 'all':
             raise ValueError(f'filter {point["filter"]}')
+        # With every load moving, a buffer tree behind the old value moves
+        # whole with its root, so that the new value drives it. With a
+        # filter, only the loads past the buffers can be told apart.
         moved = 0
+        matched = set(frozen_by_signature.get(old_value, [])) | set(frozen_by_signature.get(old_value ^ MASK, []))
+
+        def fed_by_match(net):
+            source = frozen.driver.get(net)
+            if not source or source[0] != 'cell' or buffer_like(library, frozen.cells[source[1]][0]) is None:
+                return False
+            inputs = [frozen.pins[(source[1], p)][1] for p in frozen.cell_pins[source[1]]
+                      if frozen.pins[(source[1], p)][0] == 'INPUT']
+            return any(net_in in matched for net_in in inputs)
+
+        if cone is None:
+            for value in (old_value, old_value ^ MASK):
+                roots = [n for n in frozen_by_signature.get(value, []) if not fed_by_match(n)]
+                if roots:
+                    root_anchors[value] = roots
         for polarity, value in ((True, old_value), (False, old_value ^ MASK)):
             for net in list(frozen_by_signature.get(value, [])):
+                if cone is None and fed_by_match(net):
+                    continue
                 for cell, pin in list(frozen.loads.get(net, [])):
                     if cell == '<port>' or cell in edit.new_cells or pin == 'SI':
                         continue
-                    if buffer_like(library, frozen.cells[cell][0]) is not None:
+                    if cone is not None and buffer_like(library, frozen.cells[cell][0]) is not None:
                         continue
                     if cone is not None and cell not in cone:
                         continue
