@@ -218,3 +218,230 @@ Other limits of the bench:
   order, completeness and throughput rather than exact order. The interface
   leaves the order free for a descriptor whose weight read meets the write, so
   an exact check would need writes placed away from every such read.
+
+Per-packet overhead (ECO)
+-------------------------
+
+The ECO level verifies the block with the per-packet overhead of the
+specification (section "Per-packet overhead (ECO)"). The frozen RTL,
+testbench, model and cases stay as they are, and the frozen level is still
+verified with them. The ECO's changes are three patches: ``eco/rtl.patch``
+for the RTL, ``eco/tb.patch`` for the testbench and ``eco/model.patch`` for
+the model, the case generator and the model's own checks. ``make eco-source``
+copies ``rtl``, ``tb``, ``model`` and ``tests`` to
+``build/doorway_txs_eco/src``, applies every patch in ``eco`` to the copy and
+runs ``model/gen_cases.py`` there, which writes the ECO's cases over the
+copied ones. ``eco/design.json`` gives sign-off the copy's RTL, testbench,
+cases and model.
+
+Model changes
+~~~~~~~~~~~~~
+
+The patched model holds the overhead as configuration, like the weights and
+enables. A write to 0x00C sets it to bits 5:0 of the data, and it starts at
+the reset value, 20. A case writes it before traffic, when the write rule
+always performs it.
+
+- The increment is ``((length + overhead) * w) >> 14`` on both paths, and a
+  pick sets ``V = Vsel + length + overhead``. The ideal order, from which the
+  share reports are taken, follows the same two rules.
+- The span checks take the wire length. After every pick a listed head's
+  ``S`` may lie no lower than ``V - Lw - I``, with ``Lw = 16,446`` in place of
+  the largest length. ``I = 2,105,086`` was already the frozen model's bound,
+  because the specification takes it at overhead 63 for both databases. The
+  upper bounds (``V + I`` for ``S`` and for ``F_last``, ``V + 2I`` for ``F``)
+  and the span below 2^23 are as before.
+- At every new head, ``F_last`` must now lie less than 6,340,000 behind ``V``
+  as well as less than 2^23 from it. This is the bound of section "Idle-flow
+  tag expiry" of the specification (6,332,282, rounded up).
+- ``simulate`` can take an increment fault, a function that replaces the
+  increment on one path or of one descriptor. The span checks are off under
+  it, as under an expiry fault. The case builders use it to show that a case
+  sees an error.
+
+``model/test_model.py`` runs its frozen checks at overhead 0, with their
+figures unchanged. The new checks are the increments at the boundaries (``I``
+at 16,383 bytes plus 63 at the largest weight, exactly 2^21 at weight
+2,089,246 and one less at 2,089,245), the two spans of the specification
+(6,331,704 and 6,332,282), the tags and ``V`` of two descriptors at the reset
+value, the register's bits, and the ideal order of two flows of equal weight
+with 64 and 1,500 bytes, which share the slots about 18.1 to 1 at overhead 20
+and 23.4 to 1 at 0.
+
+Cases
+~~~~~
+
+Every frozen case is generated again at the reset value, from the same seeds,
+so every exact order and cycle that they check now includes the overhead in
+the tags and in ``V``. Only the hazards case comes out unchanged. Four builders were
+changed where their own acceptance checks needed it:
+
+- dr1_mixed feeds its flows in the order of their wire bytes, and reports
+  the shares in wire bytes.
+- discards sends the last six descriptors of flow 5 eight cycles apart
+  instead of five, so that all six are still accepted once the output opens.
+- first_heads leaves a stale ``F_last`` of 32,768 instead of 8,192, so that
+  it still changes the output in every flow but the first picked.
+- near_tags keeps its backlogged flows at zero-length descriptors. Each is
+  charged the overhead alone, so their finish tags step together and many are
+  equal. The eight other flows send 0 to 39 bytes.
+
+Seven cases are new. Each is kept only if the model shows what the table
+says.
+
++------------------------+----------------------------------------------------------------------+
+| case                   | what it must show to be kept                                         |
++========================+======================================================================+
+| overhead_zero,         | overhead 0 or 63 written before traffic, twelve flows with shares    |
+| overhead_max           | summing to one and lengths from 0 bytes to jumbo frames, loaded      |
+|                        | behind the held output and then streamed with gaps and output stops. |
+|                        | The same records at the reset value must give another output (165    |
+|                        | and 94 of 660 dequeues differ)                                       |
++------------------------+----------------------------------------------------------------------+
+| wire_shares            | eight flows with shares summing to at most one and mixed lengths,    |
+|                        | each kept backlogged. Over at least 800 picks with all eight         |
+|                        | backlogged, each flow's wire bytes must lie within the one-packet    |
+|                        | bound of its share, and for some flow its bytes without the overhead |
+|                        | must not (1,281 picks, largest error 0.06 of the bound, flows 8 and  |
+|                        | 17 outside it on bytes)                                              |
++------------------------+----------------------------------------------------------------------+
+| boundary_front_low,    | overhead 63 and wire lengths 16,383, 16,384, 16,385 and 16,446, at   |
+| boundary_front_high,   | weights 1 and 2,089,245 (low) or 2,089,246 and the largest (high),   |
+| boundary_refill_low,   | front-bound or refilled from the bank. Two probe flows with finish   |
+| boundary_refill_high   | tags one apart meet each boundary descriptor, so an increment one    |
+|                        | too large or one too small in any of the eight must change the       |
+|                        | output. So must each fault on the case's path: bit 21 lost (high     |
+|                        | cases), bit 14 of the wire length lost, and the overhead left out    |
++------------------------+----------------------------------------------------------------------+
+
+Testbench changes
+~~~~~~~~~~~~~~~~~
+
+The patched testbench keeps ``OVERHEAD`` in its register model (reset value
+20, bits 5:0 from byte lane 0, ``ID`` version 2). It judges a write to it only
+where the answer is certain, so it expects a refusal while a descriptor that
+it has seen accepted is unsent, and a performed write with nothing taken. Its
+fairness bounds count wire bytes, so the increment, the bytes sent and the
+largest packet all include the overhead. ``test=registers`` also walks every bit and strobe
+pattern of ``OVERHEAD`` and writes 20 back. ``+case_dir`` names the folder of
+the case files (``tests/cases`` by default).
+
+``test=overhead`` runs its parts in the order given, each from a core reset:
+
+- ``reset``, ``zero`` and ``max`` write 20, 0 or 63 while idle. Two
+  descriptors of flow 40 fill the held output, and eight flows (shares 1/4,
+  five of 1/8 and two of 1/16) then take twelve descriptors each, of 0, 64,
+  1,500, 9,000 and random lengths up to 16,383 bytes. All heads start at the
+  same ``V``, so the WF2Q+ order in wire bytes is exact. The testbench forms
+  it and every one of the 98 dequeues must follow it. The run fails when that
+  order equals the one at either of the other two values.
+- ``write`` checks the write rule. It repeats the bits and strobes, and
+  checks that a reset of the register port alone keeps the value, that a
+  core reset sets 20 again and that a write during its sweep is refused. The
+  ``reset`` order is run at 20 and at 7
+  with two writes refused while all 98 descriptors are held (one of them with
+  no strobes), and the order must stay that of the held value. A write after
+  four descriptors to a disabled flow is performed. In random traffic, 16
+  writes are made, and each one for which the newest descriptor of the
+  fullest flow stays unsent must get SLVERR (at least 12 of 16). Then 48
+  writes race one descriptor, offered at offsets across the write and
+  released from the held output at random. Counting ``clk`` edges from
+  ``E``, the edge that takes the write, the response must rise at ``E + 4``,
+  the answer must be SLVERR for a descriptor taken at ``E - 1`` or earlier
+  and unsent after ``E + 1``, and OKAY for one sent by ``E + 1`` or taken at
+  ``E + 2`` or later. Either answer is allowed in between, and the value read
+  back must follow the answer. Each certain outcome must be seen at least
+  four times.
+- ``fairness`` runs eight backlogged flows (weights 8.0 three times, 4.0
+  twice, 12.0, 32.0 and 127.0, with mixed lengths) at 20 and at 63, with no
+  output stall. Over 3,000 dequeues after 300 of warm-up, each flow's wire
+  bytes must lie within the one-packet bound of its share, no flow may hold
+  fewer than three descriptors, and some flow's bytes without the overhead
+  must fall outside the same bound. The run prints the throughput figures.
+- ``cases`` runs the seven new cases.
+
+Bench runs
+~~~~~~~~~~
+
+``eco/design.json`` is the frozen bench's list with two changes. Sign-off
+takes at most twelve runs, and the frozen list already had twelve, so the
+three case groups are merged into one run that names its seventeen cases
+with ``+cases``, and the two new runs take the freed places. The bench runs
+from the project's root, so the case runs give ``+case_dir`` the copy's
+folder, ``build/doorway_txs_eco/src/tests/cases``.
+
++-------------------------------------------+----------------------------------------------------------+
+| run                                       | what it shows                                            |
++===========================================+==========================================================+
+| test=workload, halfshare, idle, newheads, | as on the frozen level, at the reset value and with the  |
+| resets (core and axi), flows, wrap        | fairness bounds in wire bytes                            |
++-------------------------------------------+----------------------------------------------------------+
+| test=registers                            | as on the frozen level, with ``ID`` version 2 and the    |
+|                                           | bits and strobes of ``OVERHEAD``                         |
++-------------------------------------------+----------------------------------------------------------+
+| test=cases                                | the seventeen frozen cases, generated at the reset value |
++-------------------------------------------+----------------------------------------------------------+
+| test=overhead part=reset,zero,max,cases   | exact wire-byte order at 20, 0 and 63, and the seven new |
+|                                           | cases                                                    |
++-------------------------------------------+----------------------------------------------------------+
+| test=overhead part=write,fairness         | the write rule, and wire-byte shares at 20 and 63 with   |
+|                                           | the throughput figures                                   |
++-------------------------------------------+----------------------------------------------------------+
+
+``signoff run signoff/doorway_txs_eco.toml --only lock,design,bench`` passed
+on commit aaf1c89 (lock 2 of 2, design 14 of 14, bench 16 of 16). The ECO
+level's full sign-off run, with the bench on the RTL and on both netlists,
+coverage and mutants, is recorded with its figures in the run table
+(Doorway-TXS runs).
+
+Fault trials
+~~~~~~~~~~~~
+
+The ECO's own logic was also broken by hand in copies of the patched RTL,
+one fault a copy, outside sign-off. Each copy ran the two overhead runs,
+``test=registers`` and the case run of ``eco/design.json`` with Verilator,
+with the committed testbench and cases. Without a fault all four pass.
+
+===============================================  ==================================================
+fault                                            caught by
+===============================================  ==================================================
+``V`` advanced by the length alone               both overhead runs (the ``reset`` order at
+                                                 dequeue 4) and case dr1_mixed
+refill wire length without the overhead          both overhead runs (the ``reset`` order at
+                                                 dequeue 13) and case dr1_mixed
+front increment without the select at 2^14       cases overhead_max and wrap
+refill increment without the select at 2^14      cases overhead_max and wrap
+bit 21 of the front increment lost               cases boundary_front_high and wrap
+bit 21 of the refill increment lost              cases boundary_refill_high and wrap
+``OVERHEAD`` write never refused                 ``write`` (OKAY where SLVERR is required)
+``OVERHEAD`` write ignoring byte lane 0          ``write`` and ``test=registers``
+``enq_accept`` term of the refusal dropped       none, nor ``write`` at seeds 21 and 31
+===============================================  ==================================================
+
+Known gaps of the ECO level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The fault trials leave one survivor, the ``enq_accept`` term of the
+  refusal. The term refuses a write while a descriptor is in its ``e1``,
+  because ``ENQ_COUNT`` counts it only at the end of that cycle. A descriptor
+  alone in the block is in ``e1`` in ``W`` only when it was taken at ``E`` or
+  ``E + 1``, where the interface allows either answer, and every race of
+  ``write`` offers one descriptor alone. A descriptor taken at ``E - 1`` is
+  in ``e1`` in ``W`` when, at one of the two slot phases, another descriptor
+  waits ahead of it and delays its ``e0`` to the cycle that ends at
+  ``E + 2``. If that other one is discarded, nothing else refuses the write,
+  and the interface requires SLVERR. A trial on a copy of the testbench,
+  with a descriptor to an out-of-range flow taken one edge ahead of the raced
+  one and the core reset released one ``clk`` cycle later, found the fault
+  (OKAY for a descriptor taken at ``E - 1`` and unsent), and the patched RTL
+  passed it. The bench does not hold that trial yet.
+- The slot phase at ``E`` is set by the last core reset, since ``axi_clk``
+  edges and A cycles both come every second ``clk`` cycle. The 48 races of
+  ``write`` follow one core reset, so they meet only one of the two phases.
+- The share runs of ``fairness`` do not see how ``V`` advances. With ``V``
+  advanced by the length alone they still passed, because the tags of
+  backlogged flows charge wire bytes. The exact orders of the overhead runs
+  and of the cases found that fault.
+- The 2^14 select and bit 21 of the increments are reached only by the cases
+  (the four boundary cases, overhead_max and wrap). The random lengths of the
+  overhead runs did not find either fault.
