@@ -33,12 +33,12 @@ view or corner in an OpenROAD session of its own:
 .. code-block:: sh
 
    make signoff        # both levels; sign-off output in build/signoff and build/signoff-eco
-   make handoff
-   make handoff BUILD=build/doorway_txs_eco SIGNOFF_OUT=build/signoff-eco
+   make handoff        # both databases
+   make handoff-views BUILD=build/doorway_txs_eco SIGNOFF_OUT=build/signoff-eco   # one database
 
 The IR-drop reports are copied from the sign-off run of the same level, so
 ``SIGNOFF_OUT`` must name the output folder of the run that read that
-database. The hand-off fails if that run read another database. It also
+database (``make handoff`` gives each level its own). The hand-off fails if that run read another database. It also
 fails on a missing or empty view, a pin of the abstract that differs from the
 database, a Liberty view without the setup and hold arcs or the clock-to-output
 arcs, outputs not ordered FF < TT < SS, a constraint query that matches nothing,
