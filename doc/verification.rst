@@ -351,7 +351,15 @@ the case files (``tests/cases`` by default).
   and unsent after ``E + 1``, and OKAY for one sent by ``E + 1`` or taken at
   ``E + 2`` or later. Either answer is allowed in between, and the value read
   back must follow the answer. Each certain outcome must be seen at least
-  four times.
+  four times. Last, at each of the two slot phases, which a core reset
+  sets, a pair races the write: a descriptor that is discarded (to a flow
+  out of range, or to flow 9 while it is disabled) and, one edge behind it,
+  one that is accepted. The pair is offered so that the accepted one is
+  taken at every edge from ``E - 7`` to ``E + 4``, twelve trials for each
+  kind of discard at each phase, and the same rule judges it, since a
+  discarded descriptor holds nothing. At each phase and for each kind, one
+  trial must take the accepted descriptor at ``E - 1`` behind the discarded
+  one at ``E - 2`` and require SLVERR.
 - ``fairness`` runs eight backlogged flows (weights 8.0 three times, 4.0
   twice, 12.0, 32.0 and 127.0, with mixed lengths) at 20 and at 63, with no
   output stall. Over 3,000 dequeues after 300 of warm-up, each flow's wire
@@ -384,8 +392,9 @@ folder, ``build/doorway_txs_eco/src/tests/cases``.
 | test=overhead part=reset,zero,max,cases   | exact wire-byte order at 20, 0 and 63, and the seven new |
 |                                           | cases                                                    |
 +-------------------------------------------+----------------------------------------------------------+
-| test=overhead part=write,fairness         | the write rule, and wire-byte shares at 20 and 63 with   |
-|                                           | the throughput figures                                   |
+| test=overhead part=write,fairness         | the write rule, with races behind a discarded descriptor |
+|                                           | at both slot phases, and wire-byte shares at 20 and 63   |
+|                                           | with the throughput figures                              |
 +-------------------------------------------+----------------------------------------------------------+
 
 ``signoff run signoff/doorway_txs_eco.toml --only lock,design,bench`` passed
@@ -399,8 +408,8 @@ Fault trials
 
 The ECO's own logic was also broken by hand in copies of the patched RTL,
 one fault a copy, outside sign-off. Each copy ran the two overhead runs,
-``test=registers`` and the case run of ``eco/design.json`` with Verilator,
-with the committed testbench and cases. Without a fault all four pass.
+``test=registers`` and the case run of ``eco/design.json`` with Verilator.
+Without a fault all four pass.
 
 ===============================================  ==================================================
 fault                                            caught by
@@ -415,29 +424,41 @@ bit 21 of the front increment lost               cases boundary_front_high and w
 bit 21 of the refill increment lost              cases boundary_refill_high and wrap
 ``OVERHEAD`` write never refused                 ``write`` (OKAY where SLVERR is required)
 ``OVERHEAD`` write ignoring byte lane 0          ``write`` and ``test=registers``
-``enq_accept`` term of the refusal dropped       none, nor ``write`` at seeds 21 and 31
+``enq_accept`` term of the refusal dropped       ``write``, races behind a discarded descriptor
+                                                 with ``E`` beginning a B cycle (OKAY where SLVERR
+                                                 is required)
 ===============================================  ==================================================
+
+The ``enq_accept`` term survived the first trials, because every race then
+offered one descriptor alone, and the races behind a discarded descriptor
+were added to ``write`` for it. The term refuses a write while a descriptor
+is in its ``e1``, since ``ENQ_COUNT`` counts it only at the end of that
+cycle. A descriptor alone in the block is in ``e1`` in ``W`` only when it was
+taken at ``E`` or ``E + 1``, where either answer is allowed. When ``E``
+begins a B cycle, a descriptor taken at ``E - 1`` behind one taken at
+``E - 2`` reaches ``e0`` in the cycle that ends at ``E + 2``, so it is in
+``e1`` in ``W``. With the one ahead discarded, nothing else refuses the
+write, and the interface requires SLVERR. At the other phase the descriptor
+is already counted in ``ENQ_COUNT`` in ``W``, so only one phase shows the
+fault, and ``write`` runs both.
+
+On a copy of the patched RTL without the term, the run ``test=overhead
+part=write,fairness`` failed with "trial 54: OKAY with the only held
+descriptor taken at -1 and not sent, edges from E, behind a discarded one
+taken at -2" (flow out of range) and again at trial 66 (disabled flow), both
+with ``E`` beginning a B cycle. The other eleven runs of ``eco/design.json``
+passed on that copy, and with the earlier testbench all twelve did. On the
+patched RTL every run of ``eco/design.json`` passed with the new testbench.
+These runs used Verilator, built as for the copies check. Sign-off was not
+run on the new testbench.
 
 Known gaps of the ECO level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The fault trials leave one survivor, the ``enq_accept`` term of the
-  refusal. The term refuses a write while a descriptor is in its ``e1``,
-  because ``ENQ_COUNT`` counts it only at the end of that cycle. A descriptor
-  alone in the block is in ``e1`` in ``W`` only when it was taken at ``E`` or
-  ``E + 1``, where the interface allows either answer, and every race of
-  ``write`` offers one descriptor alone. A descriptor taken at ``E - 1`` is
-  in ``e1`` in ``W`` when, at one of the two slot phases, another descriptor
-  waits ahead of it and delays its ``e0`` to the cycle that ends at
-  ``E + 2``. If that other one is discarded, nothing else refuses the write,
-  and the interface requires SLVERR. A trial on a copy of the testbench,
-  with a descriptor to an out-of-range flow taken one edge ahead of the raced
-  one and the core reset released one ``clk`` cycle later, found the fault
-  (OKAY for a descriptor taken at ``E - 1`` and unsent), and the patched RTL
-  passed it. The bench does not hold that trial yet.
 - The slot phase at ``E`` is set by the last core reset, since ``axi_clk``
   edges and A cycles both come every second ``clk`` cycle. The 48 races of
-  ``write`` follow one core reset, so they meet only one of the two phases.
+  one descriptor alone follow one core reset, so they meet only one of the
+  two phases. The races behind a discarded descriptor meet both.
 - The share runs of ``fairness`` do not see how ``V`` advances. With ``V``
   advanced by the length alone they still passed, because the tags of
   backlogged flows charge wire bytes. The exact orders of the overhead runs

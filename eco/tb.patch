@@ -1,5 +1,5 @@
---- a/tb/doorway_txs_tb.sv	2026-12-26 05:30:51.853302832 +0000
-+++ b/tb/doorway_txs_tb.sv	2026-12-26 05:45:03.617869103 +0000
+--- a/tb/doorway_txs_tb.sv	2026-12-26 07:55:52.973237512 +0000
++++ b/tb/doorway_txs_tb.sv	2026-12-26 07:55:52.975956801 +0000
 @@ -22,6 +22,8 @@
    localparam logic [20:0] WEIGHT_RESET = 21'h100000;   // 64.0
    localparam logic [20:0] WEIGHT_MAX   = 21'h1FFFFF;
@@ -210,7 +210,7 @@
    endtask
  
    // FLOWS
-@@ -2524,6 +2590,618 @@
+@@ -2524,6 +2590,715 @@
      report_rates();
    endtask
  
@@ -422,6 +422,108 @@
 +      $display("overhead %0d: %0d dequeues in the WF2Q+ order of wire bytes%s", overhead_shadow, order_next, note);
 +  endtask
 +
++  // WRITE RACE
++  // One write raced by one descriptor, with a discarded descriptor offered just ahead of it when ahead is set. Edges
++  // are clk rising edges, counted from E, the edge that takes the write's address and data. The response rises at
++  // E + 4. A descriptor taken at E - 1 or earlier and unsent after E + 1 makes the answer SLVERR, and one sent by
++  // E + 1, or taken at E + 2 or later, leaves it OKAY. One taken at E or E + 1 allows either answer. A discarded
++  // descriptor holds nothing. The value read back must follow the answer. The outcome is RACE_HELD, RACE_CLEAR,
++  // RACE_EITHER or -1 for a write that did not complete, and the offsets are the edges that took the two
++  // descriptors, counted from E.
++  localparam int RACE_HELD   = 0;
++  localparam int RACE_CLEAR  = 1;
++  localparam int RACE_EITHER = 2;
++
++  task automatic overhead_race(input int trial, input logic [37:0] desc, input bit ahead, input logic [37:0] ahead_desc,
++                               input int offered, input int issued, input int released,
++                               output int outcome, output int offset, output int ahead_offset);
++    logic [1:0] resp;
++    logic [5:0] value;
++    bit done;
++    bit finished;
++    int handle;
++    int ahead_handle;
++    int sent_edge;
++    int taken_edge;
++    int write_edge;
++    int rose;
++    string behind;
++    string fate;
++    handle = int'(desc[17:0]);
++    value = overhead_shadow + 6'(random_range(1, 62));
++    outcome = -1;
++    offset = 0;
++    ahead_offset = 0;
++    sent_edge = -1;
++    finished = 1'b0;
++    fork
++      begin
++        while (cycle < issued) tick(1);
++        axi_write(REG_OVERHEAD, {26'd0, value}, 4'hF, resp, done);
++        finished = 1'b1;
++      end
++      watch_access(1'b0, write_edge, rose);
++      begin
++        while (!finished && cycle < issued + AXI_TIMEOUT) begin
++          if (cycle == offered) begin
++            list_start();
++            if (ahead) list_push(ahead_desc, 0, 1'b0);
++            list_push(desc, 0, 1'b0);
++          end
++          if (cycle >= released) sink_mode = SINK_READY;
++          tick(1);
++          if (sent_edge < 0 && handle_state[handle] == SENT) sent_edge = cycle;
++        end
++      end
++    join
++    sink_mode = SINK_READY;
++    if (!done || write_edge < 0 || rose < 0) begin
++      fail("a write to OVERHEAD near a dequeue did not complete");
++      return;
++    end
++    taken_edge = handle_state[handle] == UNUSED ? rose + 1 : taken_cycle[handle] + 1;
++    offset = taken_edge - write_edge;
++    behind = "";
++    if (ahead) begin
++      ahead_handle = int'(ahead_desc[17:0]);
++      ahead_offset = handle_state[ahead_handle] == UNUSED ? offset : taken_cycle[ahead_handle] + 1 - write_edge;
++      behind = $sformatf(", behind a discarded one taken at %0d", ahead_offset);
++    end
++    if (rose != write_edge + 4)
++      fail($sformatf("trial %0d: the response to a write taken at edge %0d rose at %0d, expected E + 4", trial,
++                     write_edge, rose));
++    fate = sent_edge < 0 ? "not sent" : $sformatf("sent at %0d", sent_edge - write_edge);
++    if (taken_edge < write_edge && (sent_edge < 0 || sent_edge > write_edge + 1)) begin
++      outcome = RACE_HELD;
++      if (resp !== SLVERR)
++        fail($sformatf("trial %0d: OKAY with the only held descriptor taken at %0d and %s, edges from E%s", trial,
++                       offset, fate, behind));
++    end else if (taken_edge > write_edge + 1 || (sent_edge >= 0 && sent_edge <= write_edge + 1)) begin
++      outcome = RACE_CLEAR;
++      if (resp !== OKAY)
++        fail($sformatf("trial %0d: SLVERR with the only held descriptor taken at %0d and %s, edges from E%s", trial,
++                       offset, fate, behind));
++    end else
++      outcome = RACE_EITHER;
++    if (resp === OKAY) write_apply(REG_OVERHEAD, {26'd0, value}, 4'hF);
++    reg_check(REG_OVERHEAD);
++    drain(200);
++  endtask
++
++  // SLOT PHASE
++  // A core reset whose first ready cycle, a B cycle, has the given parity. axi_clk rises at the even clk edges, so the
++  // parity sets the slot phase at every register access until the next core reset. The sweep has a fixed length, so
++  // releasing the reset one cycle later gives the other parity.
++  task automatic core_reset_phase(input int parity);
++    for (int attempt = 0; attempt < 2; attempt++) begin
++      while (cycle % 2 != attempt) tick(1);
++      core_reset_pulse();
++      wait_core_up();
++      if (ready_cycle % 2 == parity) return;
++    end
++    fail($sformatf("no core reset gave a first ready cycle of parity %0d", parity));
++  endtask
++
 +  // WRITE RULE
 +  // A write while a descriptor is held gets SLVERR and leaves the value. One with nothing held gets OKAY and takes
 +  // bits 5:0 from byte lane 0. The value holds through a register port reset, and a core reset sets 20 again.
@@ -429,21 +531,22 @@
 +    logic [1:0] resp;
 +    logic [5:0] value;
 +    logic [37:0] desc;
++    logic [37:0] ahead_desc;
 +    bit done;
 +    int flow;
-+    int handle;
 +    int newest;
-+    int sent_edge;
-+    int taken_edge;
-+    int write_edge;
-+    int rose;
 +    int offered;
 +    int issued;
 +    int held;
 +    int clear;
 +    int either;
 +    int released;
-+    bit finished;
++    int outcome;
++    int offset;
++    int ahead_offset;
++    int trial;
++    int behind [0:1];   // by kind of discard: taken at E - 1 behind one taken at E - 2, and held
++    string summary;
 +    source_mode = SOURCE_IDLE;
 +    sink_mode = SINK_READY;
 +    drain(1000);
@@ -532,71 +635,65 @@
 +    drain(4000);
 +
 +    // RACES WITH ONE DESCRIPTOR
-+    // Edges are clk rising edges, counted from E, the edge that takes the write's address and data. The response
-+    // rises at E + 4. A descriptor taken at E - 1 or earlier and unsent after E + 1 makes the answer SLVERR, and one
-+    // sent by E + 1, or taken at E + 2 or later, leaves it OKAY. One taken at E or E + 1 allows either answer. The
-+    // value read back must follow the answer.
 +    clear = 0;
 +    either = 0;
 +    held = 0;
-+    for (int trial = 0; trial < 48; trial++) begin
++    for (trial = 0; trial < 48; trial++) begin
 +      sink_mode = SINK_STOP;
 +      tick(random_range(2, 6));
 +      offered = cycle + 6;
 +      issued = cycle + (trial % 24) * 2 + random_range(0, 1);
 +      released = offered + random_range(0, 36);
 +      desc = make_desc(random_range(0, flows - 1), random_range(0, 1500));
-+      handle = int'(desc[17:0]);
-+      value = overhead_shadow + 6'(random_range(1, 62));
-+      sent_edge = -1;
-+      finished = 1'b0;
-+      fork
-+        begin
-+          while (cycle < issued) tick(1);
-+          axi_write(REG_OVERHEAD, {26'd0, value}, 4'hF, resp, done);
-+          finished = 1'b1;
-+        end
-+        watch_access(1'b0, write_edge, rose);
-+        begin
-+          while (!finished && cycle < issued + AXI_TIMEOUT) begin
-+            if (cycle == offered) begin
-+              list_start();
-+              list_push(desc, 0, 1'b0);
-+            end
-+            if (cycle >= released) sink_mode = SINK_READY;
-+            tick(1);
-+            if (sent_edge < 0 && handle_state[handle] == SENT) sent_edge = cycle;
-+          end
-+        end
-+      join
-+      sink_mode = SINK_READY;
-+      if (!done || write_edge < 0 || rose < 0) begin
-+        fail("a write to OVERHEAD near a dequeue did not complete");
-+        continue;
-+      end
-+      taken_edge = handle_state[handle] == UNUSED ? rose + 1 : taken_cycle[handle] + 1;
-+      if (rose != write_edge + 4)
-+        fail($sformatf("trial %0d: the response to a write taken at edge %0d rose at %0d, expected E + 4", trial,
-+                       write_edge, rose));
-+      if (taken_edge < write_edge && (sent_edge < 0 || sent_edge > write_edge + 1)) begin
-+        held = held + 1;
-+        if (resp !== SLVERR)
-+          fail($sformatf("trial %0d: OKAY with the only descriptor taken %0d and sent %0d edges from E", trial,
-+                         taken_edge - write_edge, sent_edge < 0 ? -1 : sent_edge - write_edge));
-+      end else if (taken_edge > write_edge + 1 || (sent_edge >= 0 && sent_edge <= write_edge + 1)) begin
-+        clear = clear + 1;
-+        if (resp !== OKAY)
-+          fail($sformatf("trial %0d: SLVERR with the only descriptor taken %0d and sent %0d edges from E", trial,
-+                         taken_edge - write_edge, sent_edge - write_edge));
-+      end else
-+        either = either + 1;
-+      if (resp === OKAY) write_apply(REG_OVERHEAD, {26'd0, value}, 4'hF);
-+      reg_check(REG_OVERHEAD);
-+      drain(200);
++      overhead_race(trial, desc, 1'b0, '0, offered, issued, released, outcome, offset, ahead_offset);
++      if (outcome == RACE_HELD) held = held + 1;
++      if (outcome == RACE_CLEAR) clear = clear + 1;
++      if (outcome == RACE_EITHER) either = either + 1;
 +    end
 +    $display("overhead writes: %0d with the descriptor held (SLVERR), %0d after it left (OKAY), %0d racing it",
 +             held, clear, either);
 +    if (held < 4 || clear < 4) fail("the races did not reach both certain outcomes often enough");
++
++    // RACES BEHIND A DISCARDED DESCRIPTOR
++    // A descriptor that waits behind another one reaches e0 one slot later. Taken at E - 1 behind one taken at E - 2,
++    // it is still in e1 in the core cycle that judges the write when E begins a B cycle, and ENQ_COUNT counts it only
++    // after that cycle. The one ahead goes to a flow out of range or to a disabled flow (flow 9), so nothing else
++    // refuses the write, and the answer must be SLVERR. Each slot phase is set by a core reset, and the pair is
++    // offered so that the raced descriptor is taken at every edge from E - 7 to E + 4. The write is issued in an
++    // odd cycle, so that E falls at the same distance from it in every trial.
++    if (flows == 64) $display("overhead: FLOWS is 64, so both kinds of discard ahead go to the disabled flow");
++    for (int phase = 0; phase < 2; phase++) begin
++      core_reset_phase(phase);
++      reg_write(REG_ENABLE0, ~(32'h1 << 9));
++      clear = 0;
++      either = 0;
++      held = 0;
++      for (int kind = 0; kind < 2; kind++) begin
++        behind[kind] = 0;
++        for (int step = 0; step < 12; step++) begin
++          sink_mode = SINK_STOP;
++          tick(random_range(2, 6));
++          issued = cycle + 12 + (cycle + 13) % 2;
++          offered = issued + step - 6;
++          released = offered + random_range(0, 36);
++          ahead_desc = make_desc(kind == 0 && flows < 64 ? random_range(flows, 63) : 9, random_range(0, 1500));
++          desc = make_desc(random_range(10, flows - 1), random_range(0, 1500));
++          overhead_race(trial, desc, 1'b1, ahead_desc, offered, issued, released, outcome, offset, ahead_offset);
++          trial = trial + 1;
++          if (outcome == RACE_HELD) held = held + 1;
++          if (outcome == RACE_CLEAR) clear = clear + 1;
++          if (outcome == RACE_EITHER) either = either + 1;
++          if (outcome == RACE_HELD && offset == -1 && ahead_offset == -2) behind[kind] = behind[kind] + 1;
++        end
++      end
++      summary = $sformatf("overhead writes behind a discard, E beginning the %s cycle: %0d with the descriptor held",
++                          phase == 0 ? "B" : "A", held);
++      $display("%s (SLVERR), %0d after it left (OKAY), %0d racing it, at E - 1 behind E - 2: %0d and %0d",
++               summary, clear, either, behind[0], behind[1]);
++      if (behind[0] == 0 || behind[1] == 0)
++        fail($sformatf("no race with E beginning the %s cycle took a descriptor at E - 1 behind both kinds of discard",
++                       phase == 0 ? "B" : "A"));
++    end
 +
 +    // BACK TO THE RESET VALUE
 +    core_reset_pulse();
@@ -829,7 +926,7 @@
    // RUN
    initial begin
      rst_n = 1'b1;
-@@ -2600,6 +3278,16 @@
+@@ -2600,6 +3375,16 @@
      expect_next = 0;
      case_on = 1'b0;
      case_mismatches = 0;
@@ -846,7 +943,7 @@
      measure_on = 1'b0;
      ready_run = 0;
      window_open = 1'b0;
-@@ -2650,6 +3338,7 @@
+@@ -2650,6 +3435,7 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("part=%s", part_name)) part_name = "core";
      if (!$value$plusargs("group=%d", group_number)) group_number = 0;
@@ -854,7 +951,7 @@
      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
      if (random_state == 0) random_state = 1;
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
-@@ -2664,6 +3353,7 @@
+@@ -2664,6 +3450,7 @@
      else if (test_name == "flows") run_flows();
      else if (test_name == "wrap") run_wrap();
      else if (test_name == "newheads") run_new_heads();
