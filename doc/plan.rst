@@ -679,15 +679,20 @@ Each of the two multipliers (front-bound and refill) stays a 14 x 21
 multiplier and keeps its cells. It takes wire-length bits 13:0 in place of the
 length, which gives the increment below 2^14. A wire length of 2^14 or more is
 ``16,384 + r`` with ``r`` at most 62, and because ``16,384 * w`` has no bits
-below 2^14, its increment is exactly ``w + ((r * w) >> 14)``. A 6 x 21
-multiplier beside each one forms this from wire-length bits 5:0, and
-wire-length bit 14 selects between the two at the output. Both forms equal the
+below 2^14, its increment is exactly ``w + ((r * w) >> 14)``. A second
+multiplier beside each one forms this as ``((2^14 + r) * w) >> 14`` from
+wire-length bits 5:0, a 7 x 21 multiply whose top row is the weight itself,
+and wire-length bit 14 selects between the two at the output. It has half
+the rows of the main multiplier, so it settles first. Both forms equal the
 increment above for every wire length and weight.
 
 Bit 21 of the increment is set only for a wire length of 16,385 or more and
 a weight of 2,089,246 (about 127.5) or more. The frozen design's increments
 stay below 2^21, so synthesis removed bit 21 from its netlist, and the ECO
-adds it back (below).
+adds it back (below). Where a finish tag is formed (the new head's and the
+successor's), bit 21 is added to the top three bits after the frozen
+design's sum of the lower bits and its reset choice, as a three-bit
+increment, so that the frozen adders stay as they are.
 
 Virtual time
 ~~~~~~~~~~~~
@@ -721,7 +726,10 @@ The sums go where the schedule has room:
   it.
 - A refill's wire length is formed in ``n+1.B`` from the bank length and the
   copy, and captured beside the weight, bits 13:0 in ``refill_length`` and
-  bit 14 in ``refill_wire_top``. The ``n+2.A`` multiply reads them.
+  bit 14 in ``refill_wire_top``. The bank word arrives late in the cycle, so
+  the sum is a carry-select: the low six bits with the overhead, and the
+  high bits as read or plus one, chosen by the low sum's carry. The
+  ``n+2.A`` multiply reads them.
 - In the selector, ``select_wire`` loads ``select_time + OVERHEAD`` in every
   cycle. ``select_time`` loads only at the end of B cycles, so in each B
   cycle ``select_wire`` holds ``Vsel`` plus the overhead. It replaces
@@ -774,8 +782,11 @@ The ECO adds 149 flops:
   flows.
 
 The two multipliers keep their cells, and the selects sit at their outputs.
-The new cells go into the space kept free beside the tag unit and the weight
-memory, and bit 21 of L1 and L2 into the lookahead region.
+Each new cell starts at the mean place of the cells it shares nets with,
+and only new cells move when the placement is legalized. So the wire-length
+sums, the second multipliers and the selects land in the space kept free
+beside the tag unit and the weight memory, ``select_wire`` beside the
+selector, and bit 21 of L1 and L2 in the lookahead region.
 
 At least 97% of the standard cells must stay where they are. The share
 counts the standard cells of run r11's final database (taps, end caps,

@@ -1,6 +1,6 @@
 diff -ru a/rtl/doorway_txs.sv b/rtl/doorway_txs.sv
---- a/rtl/doorway_txs.sv	2026-12-26 05:26:08.829646282 +0000
-+++ b/rtl/doorway_txs.sv	2026-12-26 05:26:08.832874335 +0000
+--- a/rtl/doorway_txs.sv	2026-12-26 09:08:55.064648052 +0000
++++ b/rtl/doorway_txs.sv	2026-12-26 09:08:55.069626197 +0000
 @@ -92,6 +92,7 @@
    logic [31:0]         ack_rdata;
    logic                core_ready;
@@ -34,8 +34,8 @@ diff -ru a/rtl/doorway_txs.sv b/rtl/doorway_txs.sv
    );
  
 diff -ru a/rtl/txs_config.sv b/rtl/txs_config.sv
---- a/rtl/txs_config.sv	2026-12-26 05:26:08.829804108 +0000
-+++ b/rtl/txs_config.sv	2026-12-26 05:26:08.833014117 +0000
+--- a/rtl/txs_config.sv	2026-12-26 09:08:55.064845953 +0000
++++ b/rtl/txs_config.sv	2026-12-26 09:08:55.068823271 +0000
 @@ -21,6 +21,9 @@
    // FLOW ENABLES
    output logic [FLOWS-1:0]     flow_enable,
@@ -114,8 +114,8 @@ diff -ru a/rtl/txs_config.sv b/rtl/txs_config.sv
    // Each counter has its own gated clock, which ticks on its event and in reset.
    logic enq_count_clock;
 diff -ru a/rtl/txs_pkg.sv b/rtl/txs_pkg.sv
---- a/rtl/txs_pkg.sv	2026-12-26 05:26:08.830010845 +0000
-+++ b/rtl/txs_pkg.sv	2026-12-26 05:26:08.833182222 +0000
+--- a/rtl/txs_pkg.sv	2026-12-26 09:08:55.065085232 +0000
++++ b/rtl/txs_pkg.sv	2026-12-26 09:08:55.069006825 +0000
 @@ -16,9 +16,12 @@
    localparam int SLOT_W   = 6;
    localparam int BANKS    = 16;
@@ -130,8 +130,8 @@ diff -ru a/rtl/txs_pkg.sv b/rtl/txs_pkg.sv
    // TAG COMPARE
    // a <= b modulo 2^24
 diff -ru a/rtl/txs_selector.sv b/rtl/txs_selector.sv
---- a/rtl/txs_selector.sv	2026-12-26 05:26:08.830142312 +0000
-+++ b/rtl/txs_selector.sv	2026-12-26 05:26:08.833300915 +0000
+--- a/rtl/txs_selector.sv	2026-12-26 09:08:55.065254920 +0000
++++ b/rtl/txs_selector.sv	2026-12-26 09:08:55.069346292 +0000
 @@ -27,6 +27,8 @@
    input  logic [LEN_W-1:0]     succ_length,
    input  logic [HANDLE_W-1:0]  succ_handle,
@@ -149,7 +149,27 @@ diff -ru a/rtl/txs_selector.sv b/rtl/txs_selector.sv
    logic                found;
    logic                found_bypass;
    logic [TAG_W-1:0]    found_finish;
-@@ -176,7 +179,7 @@
+@@ -155,7 +158,18 @@
+     .gclk    (bypass_clock)
+   );
+ 
+-  assign successor_finish = pick_finish + {{(TAG_W-INC_W){1'b0}}, succ_inc};
++  // Bit 21 of an increment is added after the reset choice of the sum of
++  // the lower bits, so that the frozen adder and its reset gating stay whole
++  // in front of a short increment of the top bits.
++  localparam int TOP_W = TAG_W - INC_W + 1;
++  logic [TAG_W-1:0] successor_base;
++  (* keep *) logic [TAG_W-1:0] bypass_finish_base;
++  logic [TOP_W-1:0] successor_top;
++
++  assign successor_base = pick_finish + {{(TAG_W-INC_W+1){1'b0}}, succ_inc[INC_W-2:0]};
++  assign bypass_finish_base = srst ? '0 : successor_base;
++  assign successor_top = bypass_finish_base[TAG_W-1:INC_W-1] + {{(TOP_W-1){1'b0}}, succ_inc[INC_W-1] & ~srst};
++  assign successor_finish = {successor_top, successor_base[INC_W-2:0]};
+ 
+   always_ff @(posedge bypass_clock) begin
+     bypass_start <= srst ? '0 : pick_finish;
+@@ -176,7 +190,7 @@
    logic             vtime_clock;
  
    assign length_wide = {{(TAG_W-LEN_W){1'b0}}, pick_length};
@@ -158,7 +178,7 @@ diff -ru a/rtl/txs_selector.sv b/rtl/txs_selector.sv
    assign vtime_next = pick_valid ? advance : vtime;
    assign vtime_load = srst | pick_valid;
  
-@@ -215,10 +218,10 @@
+@@ -215,10 +229,10 @@
    logic             select_load;
    logic             select_clock;
  
@@ -173,7 +193,7 @@ diff -ru a/rtl/txs_selector.sv b/rtl/txs_selector.sv
    assign first_reached = first_valid & (pick_valid ? ~first_gap[TAG_W-1] : tag_le(first_start, vtime));
    assign waiting_reached = waiting_valid & (pick_valid ? ~waiting_gap[TAG_W-1] : tag_le(waiting_start, vtime));
    assign head_reached = head_valid & (pick_valid ? ~head_gap[TAG_W-1] : tag_le(head_start, vtime));
-@@ -243,6 +246,15 @@
+@@ -243,6 +257,15 @@
      select_time <= srst ? '0 : select_next;
    end
  
@@ -190,8 +210,8 @@ diff -ru a/rtl/txs_selector.sv b/rtl/txs_selector.sv
    // The finish list's eligibility compares read two copies of the selection time, one for
    // each half of the list. They are read only in A cycles, and an A cycle always follows a B
 diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
---- a/rtl/txs_tag_unit.sv	2026-12-26 05:26:08.830363176 +0000
-+++ b/rtl/txs_tag_unit.sv	2026-12-26 05:26:08.833527450 +0000
+--- a/rtl/txs_tag_unit.sv	2026-12-26 09:08:55.065570041 +0000
++++ b/rtl/txs_tag_unit.sv	2026-12-26 09:08:55.069673896 +0000
 @@ -7,6 +7,7 @@
    input  logic                 scan_en,
    input  logic                 cycle_a,
@@ -242,12 +262,12 @@ diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
 +  // A wire length of 2^14 or more is 2^14 + r with r below 64, and its
 +  // increment is then w + ((r * w) >> 14) exactly.
 +  assign front_product = INC_W'((PROD_W'(front_wire_length[LEN_W-1:0]) * PROD_W'(front_weight)) >> FRAC_W);
-+  assign front_extra = INC_W'(front_weight) + INC_W'((PROD_W'(front_wire_length[OVERHEAD_W-1:0]) * PROD_W'(front_weight)) >> FRAC_W);
++  assign front_extra = INC_W'((PROD_W'({1'b1, {(LEN_W-OVERHEAD_W){1'b0}}, front_wire_length[OVERHEAD_W-1:0]}) * PROD_W'(front_weight)) >> FRAC_W);
 +  assign front_increment = front_wire_length[LEN_W] ? front_extra : front_product;
  
    always_ff @(posedge clk) begin
      if (srst) begin
-@@ -202,7 +229,8 @@
+@@ -202,8 +229,21 @@
    logic                refill_early;
    logic                refill_late;
    logic [WEIGHT_W-1:0] refill_weight;
@@ -255,9 +275,22 @@ diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
 +  logic [LEN_W-1:0]    refill_length;   // low bits of the wire length
 +  logic                refill_wire_top;
    logic                refill_clock;
++  logic [OVERHEAD_W:0] refill_low_sum;
++  logic [LEN_W-OVERHEAD_W:0] refill_high_next;
++  logic [WIRE_W-1:0]   refill_wire_length;
++
++  // The bank word arrives late in the cycle, so the wire length is a
++  // carry-select sum: the low bits with the overhead, and the high bits
++  // either as read or plus one.
++  assign refill_low_sum = (OVERHEAD_W+1)'(bank_length[OVERHEAD_W-1:0]) + (OVERHEAD_W+1)'(overhead_copy);
++  assign refill_high_next = (LEN_W-OVERHEAD_W+1)'(bank_length[LEN_W-1:OVERHEAD_W]) + 1'b1;
++  assign refill_wire_length = refill_low_sum[OVERHEAD_W]
++                            ? {refill_high_next, refill_low_sum[OVERHEAD_W-1:0]}
++                            : {1'b0, bank_length[LEN_W-1:OVERHEAD_W], refill_low_sum[OVERHEAD_W-1:0]};
  
    always_ff @(posedge clk) begin
-@@ -226,16 +254,24 @@
+     if (srst) begin
+@@ -226,16 +266,24 @@
      if (srst) begin
        refill_weight    <= '0;
        refill_length    <= '0;
@@ -266,7 +299,7 @@ diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
      end else begin
        refill_weight    <= ram_rdata;
 -      refill_length    <= bank_length;
-+      {refill_wire_top, refill_length} <= WIRE_W'(bank_length) + WIRE_W'(overhead_copy);
++      {refill_wire_top, refill_length} <= refill_wire_length;
        refill_land_flow <= refill_read_flow;
      end
    end
@@ -278,9 +311,35 @@ diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
 +  logic [INC_W-1:0] refill_extra;
 +
 +  assign refill_product = INC_W'((PROD_W'(refill_length) * PROD_W'(refill_weight)) >> FRAC_W);
-+  assign refill_extra = INC_W'(refill_weight) + INC_W'((PROD_W'(refill_length[OVERHEAD_W-1:0]) * PROD_W'(refill_weight)) >> FRAC_W);
++  assign refill_extra = INC_W'((PROD_W'({1'b1, {(LEN_W-OVERHEAD_W){1'b0}}, refill_length[OVERHEAD_W-1:0]}) * PROD_W'(refill_weight)) >> FRAC_W);
 +  assign refill_increment = refill_wire_top ? refill_extra : refill_product;
 +  assign refill_land_increment = refill_increment;
    assign refill_land = refill_late;
  
    // NEW HEAD TAGS
+@@ -252,11 +300,22 @@
+   logic [TAG_W-1:0] head_finish_next;
+   logic [TAG_W-1:0] head_finish_inverted;
+ 
+-  assign vtime_finish = vtime + TAG_W'(front_land_increment);
+-  assign last_finish = front_last_finish + TAG_W'(front_land_increment);
++  // Bit 21 of the increment is added after the reset choice of the finish
++  // tag of the lower bits, so that the frozen adders and their reset gating
++  // stay whole in front of a short increment of the top bits.
++  localparam int TOP_W = TAG_W - INC_W + 1;
++  logic [TAG_W-1:0] head_finish_low;
++  (* keep *) logic [TAG_W-1:0] head_finish_base;
++  logic [TOP_W-1:0] head_finish_top;
++
++  assign vtime_finish = vtime + TAG_W'(front_land_increment[INC_W-2:0]);
++  assign last_finish = front_last_finish + TAG_W'(front_land_increment[INC_W-2:0]);
+   assign start_at_vtime = front_expired | tag_le(front_last_finish, vtime);
+   assign front_head = front_land & front_new_head;
+-  assign head_finish_next = start_at_vtime ? vtime_finish : last_finish;
++  assign head_finish_low = start_at_vtime ? vtime_finish : last_finish;
++  assign head_finish_base = srst ? '0 : head_finish_low;
++  assign head_finish_top = head_finish_base[TAG_W-1:INC_W-1] + {{(TOP_W-1){1'b0}}, front_land_increment[INC_W-1] & ~srst};
++  assign head_finish_next = {head_finish_top, head_finish_low[INC_W-2:0]};
+ 
+   always_ff @(posedge clk) begin
+     if (srst) begin

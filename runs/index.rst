@@ -16,6 +16,7 @@ r09    3c4ae4f     full sign-off     -0.098     -3.90      -0.000  0         0  
 r10    59c64de     ECO, stopped      -0.051 *   -0.9 *     +0.007  n/a       n/a    n/a             r10_eco.rst
 r11    ccabc96     full sign-off     +0.002     0.00       +0.001  0         0      12,053.8        r11_signoff.rst
 r12    744ed8c     ECO, stopped      -0.051 *   -0.9 *     n/a     n/a       n/a    n/a             r12_eco_changed_nets.rst
+r13    744cc4e     ECO level, route  -0.902 *   n/a        n/a     n/a       n/a    n/a             r13_eco_overhead.rst
 =====  ==========  ================  =========  =========  ======  ========  =====  ==============  =============================
 
 Setup figures are at SS with 5% derates and the specified uncertainty, and
@@ -33,6 +34,9 @@ r11's figures are the full sign-off's (setup +2.1 ps, hold +0.8 ps);
 runs/signoff.csv holds its recorded figures. r12 ran the rewritten ECO
 stage's routing of changed nets on r09's routed database, without the
 threshold-swap step, at THREADS = 4; its figures (*) are the repair's
-estimates, and it was stopped in its first router pass. r01 used
+estimates, and it was stopped in its first router pass. r13 is the ECO
+level's first run on r11's final database; its WNS (*) is the placement
+estimate's after the slew and fanout repair of the edit, and its router was
+stopped before it converged (3,069 violations after its second pass). r01 used
 the working tree just before its commit; r02 used that of its commit without
 the expiry change in the flow state unit.

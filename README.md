@@ -17,7 +17,15 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **signed off** by run r11: `make signoff THREADS=8
+There are two levels. The frozen design (`doorway_txs`) is signed off. The
+per-packet overhead of the requirements' ECO item is a second level
+(`doorway_txs_eco`) on the frozen design's final database; it is **not yet
+signed off**, and its state is in the section after the frozen design's
+table.
+
+### Frozen design
+
+The frozen design is **signed off** by run r11: `make signoff THREADS=8
 SIGNOFF_ARGS=--record` of commit ccabc96, the whole flow to GDS at THREADS =
 8, the full `signoff run` with `--record` (runs/signoff.csv), and the
 project's own scripts. Sign-off's verdict is `SIGNOFF PASS doorway_txs: 28
@@ -76,6 +84,36 @@ Still open, though no sign-off item:
 - Setup and hold pass by 2.1 and 0.8 ps, so any later change to the
   database will need the ECO stage.
 
+### ECO level (per-packet overhead)
+
+The change is specified in the plan's section "Per-packet overhead (ECO)"
+and on the interface page (register `OVERHEAD` at 0x00C, reset value 20,
+writes refused with SLVERR while a descriptor is held, `ID` version 2). Its
+review findings E-1 to E-9 and R2-1 to R2-6 are in the design review. The
+RTL, testbench and model changes are patches in `eco/`, which
+`make eco-source` applies to a copy; the frozen files are unchanged.
+
+- Function: `signoff run signoff/doorway_txs_eco.toml --only
+  lock,design,bench` passes (lock 2, design 14, bench 16 of 16 items,
+  commit bbd967c), and CI runs the level's bench,
+  coverage and mutants on the patched copy and its early check on the
+  patched netlist. The testbench's runs and fault trials are in
+  doc/verification.rst.
+- Physical: `eco/eco_netlist.py` copies the changed registers' cones of the
+  patched synthesis into the frozen final database and synthesis netlist,
+  and `eco/edit.tcl` places and routes the new cells ahead of the frozen
+  flow's ECO, finish and GDS stages. The first attempt, run r13 (commit
+  744cc4e), copied 3,109 cells (149 registers) and removed 260, with the
+  random check of every register, output and memory input passing on four
+  seeds; its router was stopped before it converged (3,069 violations after
+  its second pass of 41 minutes), and on the placement estimate it missed
+  setup by 902 ps ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst)).
+  The second patch and the edit stage's setup repair before routing, now in
+  `eco/`, give -187.5 ps on the same estimate (run r11's own database reads
+  -13.9 ps there) and have not been routed.
+- Not yet done: the ECO database, its sign-off run, the 97% unmoved share
+  (`make unmoved-share`), its hand-off views, and release 1.0.
+
 FLOWS is 48: the first synthesis at 64 flows gave 90,031 cells, so the sizing
 rule takes the low end of the accepted range (run r01). The planned size is
 about 77,500 cells at FLOWS = 48; the cell counts of each RTL, with their
@@ -113,17 +151,21 @@ used.
 
 ## Commands
 
-The test command is `make ci` (what `.ci/run` runs). It runs the model checks,
-the proof of the tag compare, the check of the selector's tag copies, the
-four-state reset simulation,
+The test command is `make ci` (what `.ci/run` runs). It runs two lanes side
+by side: the flow to a placed database with `THREADS` (11 in `.ci/run`, with
+jemalloc preloaded for the flow's stages), then `signoff run --early` on it
+and the floorplan and scan flop check; and, with `CI_CHECK_THREADS` (4), the
+model checks, the proof of the tag compare, the check of the selector's tag
+copies, the four-state reset simulation,
 `signoff run signoff/doorway_txs.toml --only lock,design,bench,coverage,mutants`,
-the flow to a placed database, `signoff run --early` on it, and the floorplan
-and scan flop check, and ends with a line
-`N passed, N failed`.
+the same for the ECO level on its patched copy, and the ECO level's
+`signoff run --early` on its patched netlist. Each step's log is printed when
+it ends, and the run ends with a line `N passed, N failed`.
 
 `make signoff` builds every result from a clean checkout to GDS, runs the full
-`signoff run` on it and then the project's own scripts, and ends with the same
-kind of line. It takes hours and runs outside CI. `THREADS` sets the thread
+`signoff run` on it and then the project's own scripts, then builds the ECO
+level from the frozen final database and does the same for it (with the
+unmoved share), and ends with the same kind of line. It takes hours and runs outside CI. `THREADS` sets the thread
 count of every stage; a run repeats exactly only at the same count.
 
 | target | what it does |
@@ -147,7 +189,10 @@ count of every stage; a run repeats exactly only at the same count.
 | `make clock-tree` | insertion delay and skew of both clocks at SS and FF |
 | `make slvt-share`, `utilization` | the SLVT share of the cells and the utilization against the floorplan |
 | `make signoff` | all of the above from the final database, with the full sign-off run |
-| `make handoff` | the hand-off views of the final database in `build/doorway_txs/handoff` (after `make signoff`) |
+| `make eco-level` | the ECO level in `build/doorway_txs_eco`: patched copy (`eco-source`), its synthesis (`eco-synth`), the netlist edit (`eco-netlist`), placement and routing of the new cells (`eco-edit`), then the frozen flow's ECO, finish and GDS stages |
+| `make signoff-eco` | the ECO level's sign-off run and own scripts, with the unmoved share |
+| `make eco-function`, `eco-early` | the ECO level's checks in CI |
+| `make handoff` | the hand-off views of both final databases in each level's `handoff` folder (after `make signoff`); `make handoff-views BUILD=...` one |
 | `make unmoved-share START_DB=... DB=...` | the share of the start database's standard cells left in place (the ECO's 97% target) |
 
 A stage reruns only when the sha256 of its inputs or its settings changes.
