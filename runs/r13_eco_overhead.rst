@@ -87,6 +87,9 @@ slew and fanout repair
 second patch, after the same repair      -808.3      ``refill_length[13]``
 second patch, after a setup repair on    -187.5      ``front_land_increment[18]`` (TNS
 the estimate (484 frozen cells resized)              -38.6 ns)
+second patch, ``eco/edit.tcl`` of the    -146.9      ``front_land_increment[18]`` (TNS
+landing commit run to the router (441                -17.3 ns, 498 endpoints); 5,548 nets
+frozen cells resized)                                to route
 =======================================  ==========  =========================================
 
 Three causes were read from this run's paths:
@@ -110,7 +113,7 @@ increment of the top bits is new. Its bench passes (every run of the ECO
 level's design file), and its edit copies 3,127 cells and removes 257, with
 the random check passing on four seeds. Its worst paths after the setup
 repair on the estimate are still in the copied cones: the front increment
-(-187.5 ps) runs through a copy of the front multiplier's last stages, since
+(-146.9 ps with the stage's own repair, -187.5 ps in the trial) runs through a copy of the front multiplier's last stages, since
 the frozen product exists only merged with its reset gating, and the
 successor's top bits (-147.6 ps), the refill wire length (-135.3 ps) and the
 refill select into L1 (-124.5 ps) follow.

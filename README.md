@@ -109,7 +109,7 @@ RTL, testbench and model changes are patches in `eco/`, which
   its second pass of 41 minutes), and on the placement estimate it missed
   setup by 902 ps ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst)).
   The second patch and the edit stage's setup repair before routing, now in
-  `eco/`, give -187.5 ps on the same estimate (run r11's own database reads
+  `eco/`, give -146.9 ps on the same estimate (run r11's own database reads
   -13.9 ps there) and have not been routed.
 - Not yet done: the ECO database, its sign-off run, the 97% unmoved share
   (`make unmoved-share`), its hand-off views, and release 1.0.
