@@ -34,7 +34,10 @@ and its self-test, clock tree, SLVT share, utilization; in the recorded pass
 the chain trace ran directly on the stitched database and the last four
 scripts as their own targets, as the record says).
 `signoff/pending` is empty. The record is
-[runs/r11_signoff.rst](runs/r11_signoff.rst).
+[runs/r11_signoff.rst](runs/r11_signoff.rst). The hand-off views of this
+database (`make handoff`, doc/integration.rst) were written from r11's final
+database with the hand-off script of commit 4de2075: 13 of 13 sessions passed, with SS setup
++2.10 ps and FF hold +0.83 ps in the timing views, as sign-off gives.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -94,8 +97,8 @@ RTL, testbench and model changes are patches in `eco/`, which
 `make eco-source` applies to a copy; the frozen files are unchanged.
 
 - Function: `signoff run signoff/doorway_txs_eco.toml --only
-  lock,design,bench` passes (lock 2, design 14, bench 16 of 16 items,
-  commit bbd967c), and CI runs the level's bench,
+  lock,design,bench` passes (lock 2, design 14, bench 16 of 16 items, on
+  the second patch of commit 3df4347), and CI runs the level's bench,
   coverage and mutants on the patched copy and its early check on the
   patched netlist. The testbench's runs and fault trials are in
   doc/verification.rst.
@@ -146,8 +149,9 @@ effect.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD and
 OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with slang, Verilator, Icarus
-Verilog, KLayout with its Python module, and Python 3. Only the ASAP7 kit is
-used.
+Verilog, KLayout with its Python module, and Python 3. CI preloads jemalloc
+(Debian's libjemalloc2, which `.ci/run` installs when it is missing) for the
+flow's stages. Only the ASAP7 kit is used.
 
 ## Commands
 
@@ -160,7 +164,10 @@ copies, the four-state reset simulation,
 `signoff run signoff/doorway_txs.toml --only lock,design,bench,coverage,mutants`,
 the same for the ECO level on its patched copy, and the ECO level's
 `signoff run --early` on its patched netlist. Each step's log is printed when
-it ends, and the run ends with a line `N passed, N failed`.
+it ends, and the run ends with a line `N passed, N failed`. From a clean
+clone of commit 04196ec with an empty HOME, `.ci/run` passed 10 of 10 steps
+in 22 min 43 s, against the aim of 20 minutes: the place step alone took
+1,272 s, most of it in global placement, which runs on about one thread.
 
 `make signoff` builds every result from a clean checkout to GDS, runs the full
 `signoff run` on it and then the project's own scripts, then builds the ECO
