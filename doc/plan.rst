@@ -682,8 +682,10 @@ length, which gives the increment below 2^14. A wire length of 2^14 or more is
 below 2^14, its increment is exactly ``w + ((r * w) >> 14)``. A second
 multiplier beside each one forms this as ``((2^14 + r) * w) >> 14`` from
 wire-length bits 5:0, a 7 x 21 multiply whose top row is the weight itself,
-and wire-length bit 14 selects between the two at the output. It has half
-the rows of the main multiplier, so it settles first. Both forms equal the
+and wire-length bit 14 selects between the two at the output, after the
+main product's reset choice, so that the frozen multiplier and its reset
+gating stay as they are. It has half the rows of the main multiplier, so it
+settles first. Both forms equal the
 increment above for every wire length and weight.
 
 Bit 21 of the increment is set only for a wire length of 16,385 or more and

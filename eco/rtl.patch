@@ -1,6 +1,6 @@
 diff -ru a/rtl/doorway_txs.sv b/rtl/doorway_txs.sv
---- a/rtl/doorway_txs.sv	2026-12-26 09:08:55.064648052 +0000
-+++ b/rtl/doorway_txs.sv	2026-12-26 09:08:55.069626197 +0000
+--- a/rtl/doorway_txs.sv	2026-12-26 09:46:32.123873031 +0000
++++ b/rtl/doorway_txs.sv	2026-12-26 09:46:32.133226520 +0000
 @@ -92,6 +92,7 @@
    logic [31:0]         ack_rdata;
    logic                core_ready;
@@ -34,8 +34,8 @@ diff -ru a/rtl/doorway_txs.sv b/rtl/doorway_txs.sv
    );
  
 diff -ru a/rtl/txs_config.sv b/rtl/txs_config.sv
---- a/rtl/txs_config.sv	2026-12-26 09:08:55.064845953 +0000
-+++ b/rtl/txs_config.sv	2026-12-26 09:08:55.068823271 +0000
+--- a/rtl/txs_config.sv	2026-12-26 09:46:32.124490228 +0000
++++ b/rtl/txs_config.sv	2026-12-26 09:46:32.130671959 +0000
 @@ -21,6 +21,9 @@
    // FLOW ENABLES
    output logic [FLOWS-1:0]     flow_enable,
@@ -114,8 +114,8 @@ diff -ru a/rtl/txs_config.sv b/rtl/txs_config.sv
    // Each counter has its own gated clock, which ticks on its event and in reset.
    logic enq_count_clock;
 diff -ru a/rtl/txs_pkg.sv b/rtl/txs_pkg.sv
---- a/rtl/txs_pkg.sv	2026-12-26 09:08:55.065085232 +0000
-+++ b/rtl/txs_pkg.sv	2026-12-26 09:08:55.069006825 +0000
+--- a/rtl/txs_pkg.sv	2026-12-26 09:46:32.125235255 +0000
++++ b/rtl/txs_pkg.sv	2026-12-26 09:46:32.131241187 +0000
 @@ -16,9 +16,12 @@
    localparam int SLOT_W   = 6;
    localparam int BANKS    = 16;
@@ -130,8 +130,8 @@ diff -ru a/rtl/txs_pkg.sv b/rtl/txs_pkg.sv
    // TAG COMPARE
    // a <= b modulo 2^24
 diff -ru a/rtl/txs_selector.sv b/rtl/txs_selector.sv
---- a/rtl/txs_selector.sv	2026-12-26 09:08:55.065254920 +0000
-+++ b/rtl/txs_selector.sv	2026-12-26 09:08:55.069346292 +0000
+--- a/rtl/txs_selector.sv	2026-12-26 09:46:32.125761492 +0000
++++ b/rtl/txs_selector.sv	2026-12-26 09:46:32.132362530 +0000
 @@ -27,6 +27,8 @@
    input  logic [LEN_W-1:0]     succ_length,
    input  logic [HANDLE_W-1:0]  succ_handle,
@@ -210,8 +210,8 @@ diff -ru a/rtl/txs_selector.sv b/rtl/txs_selector.sv
    // The finish list's eligibility compares read two copies of the selection time, one for
    // each half of the list. They are read only in A cycles, and an A cycle always follows a B
 diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
---- a/rtl/txs_tag_unit.sv	2026-12-26 09:08:55.065570041 +0000
-+++ b/rtl/txs_tag_unit.sv	2026-12-26 09:08:55.069673896 +0000
+--- a/rtl/txs_tag_unit.sv	2026-12-26 09:46:32.126682329 +0000
++++ b/rtl/txs_tag_unit.sv	2026-12-26 09:46:32.133396939 +0000
 @@ -7,6 +7,7 @@
    input  logic                 scan_en,
    input  logic                 cycle_a,
@@ -236,7 +236,7 @@ diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
    // WEIGHT MEMORY
    // Front-bound reads take B cycles and refill reads A cycles. The register
    // port gets only the cycles that neither uses.
-@@ -158,12 +168,29 @@
+@@ -158,12 +168,31 @@
      end
    end
  
@@ -255,19 +255,22 @@ diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
    logic                front_late_valid;
    logic [INC_W-1:0]    front_increment;
    logic                front_late_clock;
-+  (* keep *) logic [INC_W-1:0] front_product;
-+  logic [INC_W-1:0]    front_extra;
- 
+-
 -  assign front_increment = INC_W'((PROD_W'(front_early_length) * PROD_W'(front_weight)) >> FRAC_W);
++  logic [INC_W-1:0]    front_product;
++  (* keep *) logic [INC_W-1:0] front_product_base;   // the frozen product after its reset choice
++  logic [INC_W-1:0]    front_extra;
++
 +  // A wire length of 2^14 or more is 2^14 + r with r below 64, and its
 +  // increment is then w + ((r * w) >> 14) exactly.
 +  assign front_product = INC_W'((PROD_W'(front_wire_length[LEN_W-1:0]) * PROD_W'(front_weight)) >> FRAC_W);
 +  assign front_extra = INC_W'((PROD_W'({1'b1, {(LEN_W-OVERHEAD_W){1'b0}}, front_wire_length[OVERHEAD_W-1:0]}) * PROD_W'(front_weight)) >> FRAC_W);
-+  assign front_increment = front_wire_length[LEN_W] ? front_extra : front_product;
++  assign front_product_base = srst ? '0 : front_product;
++  assign front_increment = front_wire_length[LEN_W] ? front_extra : front_product_base;
  
    always_ff @(posedge clk) begin
      if (srst) begin
-@@ -202,8 +229,21 @@
+@@ -202,8 +231,21 @@
    logic                refill_early;
    logic                refill_late;
    logic [WEIGHT_W-1:0] refill_weight;
@@ -290,7 +293,7 @@ diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
  
    always_ff @(posedge clk) begin
      if (srst) begin
-@@ -226,16 +266,24 @@
+@@ -226,16 +268,24 @@
      if (srst) begin
        refill_weight    <= '0;
        refill_length    <= '0;
@@ -317,7 +320,7 @@ diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
    assign refill_land = refill_late;
  
    // NEW HEAD TAGS
-@@ -252,11 +300,22 @@
+@@ -252,11 +302,22 @@
    logic [TAG_W-1:0] head_finish_next;
    logic [TAG_W-1:0] head_finish_inverted;
  

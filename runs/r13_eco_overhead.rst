@@ -87,9 +87,11 @@ slew and fanout repair
 second patch, after the same repair      -808.3      ``refill_length[13]``
 second patch, after a setup repair on    -187.5      ``front_land_increment[18]`` (TNS
 the estimate (484 frozen cells resized)              -38.6 ns)
-second patch, ``eco/edit.tcl`` of the    -146.9      ``front_land_increment[18]`` (TNS
-landing commit run to the router (441                -17.3 ns, 498 endpoints); 5,548 nets
-frozen cells resized)                                to route
+third patch and ``eco/edit.tcl`` of      -732.0      ``refill_length[13]``
+the landing commit, to the router,
+after the slew and fanout repair
+the same, after the stage's setup        -168.5      ``refill_length[13]`` (TNS -11.8 ns,
+repair (464 frozen cells resized)                    427 endpoints); 5,596 nets to route
 =======================================  ==========  =========================================
 
 Three causes were read from this run's paths:
@@ -112,23 +114,29 @@ tags' reset choice, which the patch keeps as a net, so that only a three-bit
 increment of the top bits is new. Its bench passes (every run of the ECO
 level's design file), and its edit copies 3,127 cells and removes 257, with
 the random check passing on four seeds. Its worst paths after the setup
-repair on the estimate are still in the copied cones: the front increment
-(-146.9 ps with the stage's own repair, -187.5 ps in the trial) runs through a copy of the front multiplier's last stages, since
+repair on the estimate were still in the copied cones: the front increment
+(-187.5 ps) ran through a copy of the front multiplier's last stages, since
 the frozen product exists only merged with its reset gating, and the
 successor's top bits (-147.6 ps), the refill wire length (-135.3 ps) and the
-refill select into L1 (-124.5 ps) follow.
+refill select into L1 (-124.5 ps) followed. A third patch keeps the front
+product's reset choice as a net too, so that only the select after it is
+new. With it, the edit stage of the landing commit, run to the router (it
+now reads the constraints with the built tree's propagated clocks, as the
+ECO stage does; before, its repair saw ideal clocks), leaves -168.5 ps on
+the estimate, worst on the refill wire length and the successor's top bits.
+The third patch's bench passes (signoff's bench check, 16 of 16 items).
 
 Next
 ----
 
-The second patch and the edit stage's setup repair before routing
+The third patch and the edit stage's setup repair before routing
 (``eco/edit.tcl`` of the landing commit) have not been routed. Before the
 router runs again:
 
-- keep the front product's reset choice as a net in the patch, as for the
-  finish tags, so that only the select after it is new;
-- read the remaining paths of the estimate after that, and route only once
-  the estimate is within the margin that run r11's estimate shows;
+- read the remaining paths of the estimate (the refill wire length behind
+  the bank word, the successor's and new head's top bits, the refill select
+  into L1 and L2), and route only once the estimate is within the margin
+  that run r11's own estimate shows;
 - the router's pass costs 36 to 41 minutes at 8 threads whatever the number
   of nets, and a pin without access can stop it mid-pass, so the ECO
   database needs about three hours of routing as the stage stands.

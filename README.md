@@ -98,7 +98,7 @@ RTL, testbench and model changes are patches in `eco/`, which
 
 - Function: `signoff run signoff/doorway_txs_eco.toml --only
   lock,design,bench` passes (lock 2, design 14, bench 16 of 16 items, on
-  the second patch of commit 3df4347), and CI runs the level's bench,
+  the third patch of the landing commit), and CI runs the level's bench,
   coverage and mutants on the patched copy and its early check on the
   patched netlist. The testbench's runs and fault trials are in
   doc/verification.rst.
@@ -111,8 +111,8 @@ RTL, testbench and model changes are patches in `eco/`, which
   seeds; its router was stopped before it converged (3,069 violations after
   its second pass of 41 minutes), and on the placement estimate it missed
   setup by 902 ps ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst)).
-  The second patch and the edit stage's setup repair before routing, now in
-  `eco/`, give -146.9 ps on the same estimate (run r11's own database reads
+  The third patch and the edit stage's setup repair before routing, now in
+  `eco/`, give -168.5 ps on the same estimate (run r11's own database reads
   -13.9 ps there) and have not been routed.
 - Not yet done: the ECO database, its sign-off run, the 97% unmoved share
   (`make unmoved-share`), its hand-off views, and release 1.0.
