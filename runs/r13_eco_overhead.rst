@@ -6,7 +6,7 @@ holds run r11's final database. The patched RTL was synthesized, the changed
 registers' cones were copied into r11's final database and into its
 synthesis netlist, and the edit stage placed the new cells and started to
 route them. The router was stopped after 1 h 55 min, before it converged,
-to leave the session's time to trials of a second patch, so no ECO database,
+to leave time for trials of a second patch, so no ECO database,
 extraction or sign-off exists from this run. An earlier
 start of the same stage (commit 4de2075) was stopped after its first router
 pass, because the new refill select drove all 96 loads of its bit directly.
@@ -58,7 +58,7 @@ pass      wall time (8 threads)  violations at its end
 1         41 min                 3,069 (34.4 GB)
 2         stopped at 50%         2,879, when ``DRT-1231`` hit the scan input
                                  of ``u_selector.u_start_list.entry[1155]``
-0, again  stopped at 30%         8,296, when the session's time was needed
+0, again  stopped at 30%         8,296, when it was stopped for those trials
 ========  =====================  ===========================================
 
 The second ``DRT-1231`` came in the middle of a pass, on a scan input whose
