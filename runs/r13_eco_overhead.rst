@@ -141,7 +141,8 @@ router runs again:
   of nets, and a pin without access can stop it mid-pass, so the ECO
   database needs about three hours of routing as the stage stands.
 
-Nothing of this run counts for the ECO level's targets: no database, no
+The record has no layout picture, since the stage writes its database only
+after routing. Nothing of this run counts for the ECO level's targets: no database, no
 sign-off, no unmoved share. At the edit stage all 78,428 standard cells of
 run r11's final database but the 260 removed ones were still in place
 (99.67%), before any ECO-stage repair.
