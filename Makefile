@@ -318,11 +318,17 @@ unmoved-share:
 # go to a copy of the sources, the copy is synthesized, and the changed
 # registers' cones of that netlist are copied into the frozen final database
 # and into the frozen synthesis netlist (the ECO level's reference). The edit
-# stage places and routes the new cells; the ECO, finish and GDS stages of
-# the frozen flow then run on the ECO level's own folder.
+# stage places and repairs the new cells and takes the wires off every net
+# that it changed; the ECO stage of the frozen flow then repairs and routes
+# them, and its finish and GDS stages follow, on the ECO level's own folder.
 # make eco-level builds it; the targets below run with BUILD set to the ECO
 # level's folder and FROZEN to the frozen design's.
 ECO_BUILD ?= build/$(DESIGN)_eco
+# The ECO level's stages run at a thread count of their own, pinned like the
+# frozen level's so that its runs repeat: its one router run opens the whole
+# die (about 30 GB at 8 threads), and 12 threads leave room on a machine of
+# 15 cores and 48 GB.
+ECO_THREADS ?= 12
 FROZEN ?= build/$(DESIGN)
 ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.mem)) $(sort $(wildcard eco/*.patch))
 ECO_NETLIST_FILES = eco/eco_netlist.py eco/points.txt eco/dump_netlist.tcl eco/synth_netlist.tcl $(SETUP)
@@ -330,7 +336,7 @@ ECO_DUMP = $(STAGE_ENV) $(OPENROAD) eco/dump_netlist.tcl
 
 .PHONY: eco-level eco-source eco-synth eco-netlist eco-edit eco-repair eco-finish eco-gds
 eco-level:
-	$(MAKE) --no-print-directory eco-gds BUILD=$(ECO_BUILD) FROZEN=$(BUILD) THREADS=$(THREADS)
+	$(MAKE) --no-print-directory eco-gds BUILD=$(ECO_BUILD) FROZEN=$(BUILD) THREADS=$(ECO_THREADS)
 
 eco-source:
 	$(call stage,source,$(BUILD)/src/rtl/doorway_txs.sv,$(ECO_SOURCES),eco-source,\
