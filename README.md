@@ -196,7 +196,7 @@ count of every stage; a run repeats exactly only at the same count.
 | `make clock-tree` | insertion delay and skew of both clocks at SS and FF |
 | `make slvt-share`, `utilization` | the SLVT share of the cells and the utilization against the floorplan |
 | `make signoff` | all of the above from the final database, with the full sign-off run |
-| `make eco-level` | the ECO level in `build/doorway_txs_eco`: patched copy (`eco-source`), its synthesis (`eco-synth`), the netlist edit (`eco-netlist`), placement and routing of the new cells (`eco-edit`), then the frozen flow's ECO, finish and GDS stages |
+| `make eco-level` | the ECO level in `build/doorway_txs_eco`: patched copy (`eco-source`), its synthesis (`eco-synth`), the netlist edit (`eco-netlist`), placement and setup repair of the new cells with the changed nets' wires taken off (`eco-edit`), then the frozen flow's ECO stage (repair and routing of the changed nets), finish and GDS stages, at `ECO_THREADS` (12) |
 | `make signoff-eco` | the ECO level's sign-off run and own scripts, with the unmoved share |
 | `make eco-function`, `eco-early` | the ECO level's checks in CI |
 | `make handoff` | the hand-off views of both final databases in each level's `handoff` folder (after `make signoff`); `make handoff-views BUILD=...` one |
