@@ -138,6 +138,8 @@ class Model:
             for _ in range(depth - 1):
                 word = (word | generator.getrandbits(BLOCK)) if ones else (word & generator.getrandbits(BLOCK))
             value |= word << (block * BLOCK)
+        if key.startswith('register:'):
+            value = directed_state(self, key[len('register:'):], value)
         return value
 
     def kind(self, cell):
@@ -218,6 +220,43 @@ class Model:
         for net in list(self.netlist.driver):
             self.evaluate(net)
         return self.signature
+
+
+# DIRECTED PATTERNS
+# Decodes that random states rarely hit get patterns of their own, named in
+# the points file: an "address" rule holds a register bus at each listed
+# value in turn over the last DIRECTED_BLOCKS blocks of patterns, and an
+# "equal" rule makes one register bus equal to another in every other run
+# of 64 patterns. Without them a register read at one address, or a compare
+# of two counters, reads the same as a frozen net on every random pattern,
+# and its cone is copied only down to that net.
+DIRECTED = []
+DIRECTED_BLOCKS = 8
+DIRECTED_WORDS = {}
+EQUAL_MASK = sum(1 << index for index in range(WIDTH) if (index // 64) % 2 == 1)
+
+
+def directed_state(model, name, value):
+    for number, rule in enumerate(DIRECTED):
+        match = re.fullmatch(rule['regex'], name)
+        if not match:
+            continue
+        if rule['kind'] == 'address':
+            bit = int(match.group(1))
+            key = (number, bit)
+            if key not in DIRECTED_WORDS:
+                count = DIRECTED_BLOCKS * BLOCK
+                word = 0
+                for index in range(count):
+                    if (rule['values'][index % len(rule['values'])] >> bit) & 1:
+                        word |= 1 << index
+                DIRECTED_WORDS[key] = word << (WIDTH - count)
+            low = (1 << (WIDTH - DIRECTED_BLOCKS * BLOCK)) - 1
+            value = (value & low) | DIRECTED_WORDS[key]
+        elif rule['kind'] == 'equal':
+            other = model.state('register:' + rule['other'] + match.group(1))
+            value = (value & ~EQUAL_MASK & MASK) | (other & EQUAL_MASK)
+    return value
 
 
 def buffer_like(library, master):
@@ -320,6 +359,13 @@ def load_points(path):
             if len(fields) == 2 and fields[0] == 'changed':
                 points.append({'old_kind': 'changed', 'old': fields[1]})
                 continue
+            if len(fields) >= 3 and fields[0] == 'address':
+                points.append({'old_kind': 'address', 'regex': fields[1],
+                               'values': [int(value, 0) for value in fields[2:]]})
+                continue
+            if len(fields) == 3 and fields[0] == 'equal':
+                points.append({'old_kind': 'equal', 'regex': fields[1], 'other': fields[2]})
+                continue
             if len(fields) != 7 or fields[2] != 'to':
                 raise ValueError(f'{path}: cannot read {line!r}')
             points.append({'old_kind': fields[0], 'old': fields[1], 'new_kind': fields[3], 'new': fields[4],
@@ -383,6 +429,9 @@ def main():
 # to logic that the frozen netlist already has.
 def run_edits(frozen, patched, library, points, mode, report, banned):
     sys.setrecursionlimit(200000)
+    DIRECTED[:] = [dict(point, kind=point['old_kind']) for point in points if point['old_kind'] in ('address', 'equal')]
+    DIRECTED_WORDS.clear()
+    report.append(f'directed pattern rules: {len(DIRECTED)}')
     edit = Editor(frozen, patched, library, mode, 'eco')
     edit.failed = False
     edit.anchored = {}
@@ -649,7 +698,7 @@ def run_edits(frozen, patched, library, points, mode, report, banned):
         return moved
 
     for point in points:
-        if point['old_kind'] == 'changed':
+        if point['old_kind'] in ('changed', 'address', 'equal'):
             continue
         if point['old_kind'] == 'register':
             olds = {}
