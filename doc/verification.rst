@@ -452,6 +452,32 @@ patched RTL every run of ``eco/design.json`` passed with the new testbench.
 These runs used Verilator, built as for the copies check. Sign-off was not
 run on the new testbench.
 
+Netlist edit
+~~~~~~~~~~~~
+
+The ECO's netlist is the frozen one with the changed registers' cones
+copied in from the patched synthesis (``eco/eco_netlist.py``). The edit
+simulates both netlists on 3,072 patterns of register states and stands a
+patched net on a frozen net of the same signature; it then compares every
+register's next state, every output and every memory input of the edited
+netlist with the patched one on four more seeds. Random states reach a
+decode of the register port's address, or the compare of two 32-bit
+counters, only by chance, so ``eco/points.txt`` names directed patterns:
+the address held at each register address in a share of the patterns, and
+the dequeue count equal to the enqueue count in half of them.
+
+Sign-off's ``rtl`` check compares the layout's netlist with the patched RTL
+by proof. Before the directed patterns, the edit of commit f2aec0a failed
+it: ``ack_error`` and ``ack_rdata[5:0]`` differed from the RTL at address
+0x00C (the overhead's read-back and its refusal had been left on frozen
+nets that read the same on every random pattern), and 56 registers behind
+them could not be matched. A directed comparison with the patched netlist
+(the address held at 0x000, 0x004, 0x008, 0x00C and 0x010) found the same
+seven registers, and none at the other addresses. With the directed
+patterns (commit 2d6ec92) the edit of r11's final database passes ``rtl``
+(6 of 6 items) and the directed comparison finds no difference. The first
+physical run, r13, used the edit without them.
+
 Known gaps of the ECO level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -17,6 +17,7 @@ r10    59c64de     ECO, stopped      -0.051 *   -0.9 *     +0.007  n/a       n/a
 r11    ccabc96     full sign-off     +0.002     0.00       +0.001  0         0      12,053.8        r11_signoff.rst
 r12    744ed8c     ECO, stopped      -0.051 *   -0.9 *     n/a     n/a       n/a    n/a             r12_eco_changed_nets.rst
 r13    744cc4e     ECO level, route  -0.902 *   n/a        n/a     n/a       n/a    n/a             r13_eco_overhead.rst
+r14    2d6ec92     ECO level, route  -0.010 *   -0.1 *     n/a     n/a       n/a    n/a             r14_eco_level.rst
 =====  ==========  ================  =========  =========  ======  ========  =====  ==============  =============================
 
 Setup figures are at SS with 5% derates and the specified uncertainty, and
@@ -37,6 +38,10 @@ threshold-swap step, at THREADS = 4; its figures (*) are the repair's
 estimates, and it was stopped in its first router pass. r13 is the ECO
 level's first run on r11's final database; its WNS (*) is the placement
 estimate's after the slew and fanout repair of the edit, and its router was
-stopped before it converged (3,069 violations after its second pass). r01 used
+stopped before it converged (3,069 violations after its second pass). r14
+is its second run, with the directed patterns of the netlist edit and the
+edit stage's setup rounds; its WNS and TNS (*) are the ECO stage's repair
+estimates on the placement estimate, and its router was stopped before it
+converged. r01 used
 the working tree just before its commit; r02 used that of its commit without
 the expiry change in the flow state unit.

@@ -38,6 +38,11 @@ scripts as their own targets, as the record says).
 database (`make handoff`, doc/integration.rst) were written from r11's final
 database with the hand-off script of commit 4de2075: 13 of 13 sessions passed, with SS setup
 +2.10 ps and FF hold +0.83 ps in the timing views, as sign-off gives.
+The release bars on the same database, `signoff run signoff/doorway_txs.toml
+--release` at commit f2aec0a, give `SIGNOFF PASS doorway_txs: 29 passed`
+(its record check: 18 of 18 figures within the tolerance of runs/signoff.csv),
+and `make handoff-views BUILD=build/doorway_txs SIGNOFF_OUT=build/signoff-release`
+at commit 2d6ec92 wrote the views again from that run: 13 of 13 sessions passed.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -98,23 +103,32 @@ RTL, testbench and model changes are patches in `eco/`, which
 
 - Function: `signoff run signoff/doorway_txs_eco.toml --only
   lock,design,bench` passes (lock 2, design 14, bench 16 of 16 items, on
-  the third patch of the landing commit), and CI runs the level's bench,
-  coverage and mutants on the patched copy and its early check on the
-  patched netlist. The testbench's runs and fault trials are in
-  doc/verification.rst.
-- Physical: `eco/eco_netlist.py` copies the changed registers' cones of the
-  patched synthesis into the frozen final database and synthesis netlist,
-  and `eco/edit.tcl` places and routes the new cells ahead of the frozen
-  flow's ECO, finish and GDS stages. The first attempt, run r13 (commit
-  744cc4e), copied 3,109 cells (149 registers) and removed 260, with the
-  random check of every register, output and memory input passing on four
-  seeds; its router was stopped before it converged (3,069 violations after
-  its second pass of 41 minutes), and on the placement estimate it missed
-  setup by 902 ps ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst)).
-  The third patch and the edit stage's setup repair before routing, now in
-  `eco/`, give -168.5 ps on the same estimate (run r11's own database reads
-  -13.9 ps there) and have not been routed.
-- Not yet done: the ECO database, its sign-off run, the 97% unmoved share
+  the third patch), and CI runs the level's bench, coverage and mutants on
+  the patched copy and its early check on the patched netlist. The
+  testbench's runs and fault trials are in doc/verification.rst.
+- Netlist edit: `eco/eco_netlist.py` copies the changed registers' cones of
+  the patched synthesis into the frozen final database and synthesis
+  netlist. Sign-off's `rtl` check found the edit of commit f2aec0a wrong at
+  the register port's address 0x00C (`ack_error` and `ack_rdata[5:0]`, the
+  overhead's read-back and refusal); with directed patterns for that decode
+  (commit 2d6ec92) the edit of r11's final database passes sign-off's
+  `rtl` (6 of 6 items), `equiv` (6 of 6) and `gatesim` (24 of 24) checks
+  before routing (doc/verification.rst, section "Netlist edit"). Runs r13
+  and the first two starts of this session used the edit without them.
+- Physical: `eco/edit.tcl` places the new cells, repairs setup in rounds on
+  the placement estimate and takes the wires off every changed net; the
+  frozen flow's ECO stage repairs again and routes them. Run r14 (commit
+  2d6ec92, [runs/r14_eco_level.rst](runs/r14_eco_level.rst)): 3,316 cells
+  added and 285 removed by the edit, 373 added by its repairs, 222 frozen
+  cells resized and 1,094 given another threshold; on the placement
+  estimate with propagated clocks the edit left -56.1 ps and the ECO
+  stage's repairs -10 ps on 10 endpoints, with 85 hold buffers (run r11's
+  own database reads -13.9 ps on that estimate, +2.1 ps at sign-off). Its
+  router @R14_ROUTER@ The first attempt, run r13 (commit 744cc4e, first
+  patch), missed setup by 902 ps on the estimate and was stopped in its
+  third router pass ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst)).
+- Not yet done: the ECO database (its router run has not converged in
+  either attempt), its sign-off run, the 97% unmoved share
   (`make unmoved-share`), its hand-off views, and release 1.0.
 
 FLOWS is 48: the first synthesis at 64 flows gave 90,031 cells, so the sizing
@@ -166,14 +180,17 @@ the same for the ECO level on its patched copy, and the ECO level's
 `signoff run --early` on its patched netlist. Each step's log is printed when
 it ends, and the run ends with a line `N passed, N failed`. From a clean
 clone of commit 04196ec with an empty HOME, `.ci/run` passed 10 of 10 steps
-in 22 min 43 s, against the aim of 20 minutes: the place step alone took
-1,272 s, most of it in global placement, which runs on about one thread.
+in 22 min 43 s, and CI on the landing of commit 8542d0f passed in 1,236 s
+(20 min 36 s), against the aim of 20 minutes: the place step alone took
+1,272 s in the rehearsal, most of it in global placement, which runs on
+about one thread, and the frozen place stage cannot change.
 
 `make signoff` builds every result from a clean checkout to GDS, runs the full
 `signoff run` on it and then the project's own scripts, then builds the ECO
 level from the frozen final database and does the same for it (with the
 unmoved share), and ends with the same kind of line. It takes hours and runs outside CI. `THREADS` sets the thread
-count of every stage; a run repeats exactly only at the same count.
+count of every stage of the frozen flow and of the checks, and `ECO_THREADS` (12) that of the ECO level's
+stages; a run repeats exactly only at the same counts.
 
 | target | what it does |
 |---|---|
