@@ -7,7 +7,7 @@ patch of run r13's record; the netlist edit's directed patterns, the edit
 stage's setup rounds, routing in the frozen flow's ECO stage alone, and the
 ECO level's thread count are new. The router had not converged when the
 run was stopped to land the work, so there is again no ECO database,
-extraction or sign-off run. @STOPPED@
+extraction or sign-off run. The router was stopped at 16:12 UTC, 2 h 17 min after the ECO stage started, in the third pass after its second start.
 
 Two starts of the same level were stopped before this one, both in the ECO
 stage's router:
@@ -16,9 +16,8 @@ stage's router:
   -168.5 ps on the placement estimate. A trial of further repair rounds on
   its legalized result reached -26.5 ps, so the run was stopped in its first
   router pass and the rounds went into the stage (commit f2aec0a).
-- commit f2aec0a: the sign-off's ``rtl`` check of its netlist edit, run on
-  r11's final database with the edit applied while the router ran, failed
-  on 63 registers of the register port (the overhead's read-back and its
+- commit f2aec0a: the sign-off's ``rtl`` check, run on the edit stage's
+  database while the router ran, failed on 63 registers of the register port (the overhead's read-back and its
   refusal at 0x00C; see the verification page, section "Netlist edit"). The
   run was stopped after its first router pass (18,920 violations after 25
   min 37 s at 12 threads, 36.2 GB at its peak), and the edit got directed
@@ -101,7 +100,10 @@ pass                      wall time (12 threads)  violations at its end
                                                   of ``u_lookahead.g_flow[22].first_entry[48]``
                                                   and the scan input of
                                                   ``u_selector.u_start_list.entry[1155]``
-@LAST_PASSES@
+0, after the restart      25 min 11 s             23,500
+1                         25 min 44 s             6,370
+2                         17 min 23 s             5,684 (38.6 GB at its peak); stopped
+                                                  early in the next pass
 ========================  ======================  ==========================================
 
 The pin at the first start is the one of runs r10, r12 and r13, on a net
@@ -110,7 +112,11 @@ again. The two pins in the middle of the third pass are on changed nets: a
 new register of the lookahead, and the frozen register whose scan input the
 stitching moved (the same pin as in run r13). The stage took their nets'
 wires off and started both routers again, and the router's passes began
-again from its first, over the whole die. @STOPPED_WHEN@
+again from its first, over the whole die. After the restart the passes converged
+more slowly than before it (6,370 violations after the second pass against
+3,148), and the router was stopped with 5,684 violations left, since the
+passes still needed would not have ended, with finish, GDS and sign-off,
+within the time left to land.
 
 A pin loses its access points in the middle of a pass only on nets that the
 edit changed, so a next attempt can take the wires off the nets around the

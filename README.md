@@ -113,8 +113,9 @@ RTL, testbench and model changes are patches in `eco/`, which
   overhead's read-back and refusal); with directed patterns for that decode
   (commit 2d6ec92) the edit of r11's final database passes sign-off's
   `rtl` (6 of 6 items), `equiv` (6 of 6) and `gatesim` (24 of 24) checks
-  before routing (doc/verification.rst, section "Netlist edit"). Runs r13
-  and the first two starts of this session used the edit without them.
+  before routing (doc/verification.rst, section "Netlist edit"). Run r13
+  and the two starts stopped before r14 (see its record) used the edit
+  without them.
 - Physical: `eco/edit.tcl` places the new cells, repairs setup in rounds on
   the placement estimate and takes the wires off every changed net; the
   frozen flow's ECO stage repairs again and routes them. Run r14 (commit
@@ -124,7 +125,9 @@ RTL, testbench and model changes are patches in `eco/`, which
   estimate with propagated clocks the edit left -56.1 ps and the ECO
   stage's repairs -10 ps on 10 endpoints, with 85 hold buffers (run r11's
   own database reads -13.9 ps on that estimate, +2.1 ps at sign-off). Its
-  router @R14_ROUTER@ The first attempt, run r13 (commit 744cc4e, first
+  router was stopped after 2 h 17 min with 5,684 violations left: two pins
+  on changed nets lost their access points (DRT-1231) in the middle of its
+  third pass, and the stage's retry began every pass again. The first attempt, run r13 (commit 744cc4e, first
   patch), missed setup by 902 ps on the estimate and was stopped in its
   third router pass ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst)).
 - Not yet done: the ECO database (its router run has not converged in
