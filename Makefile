@@ -331,6 +331,9 @@ ECO_BUILD ?= build/$(DESIGN)_eco
 ECO_THREADS ?= 12
 FROZEN ?= build/$(DESIGN)
 ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.mem)) $(sort $(wildcard eco/*.patch))
+# The netlist edit lists some of its commands in the order of Python's sets,
+# so its hash seed is fixed (PYTHONHASHSEED=0) for the edit to repeat byte
+# for byte; with a random seed only the order of the cell removals changed.
 ECO_NETLIST_FILES = eco/eco_netlist.py eco/points.txt eco/dump_netlist.tcl eco/synth_netlist.tcl $(SETUP)
 ECO_DUMP = $(STAGE_ENV) $(OPENROAD) eco/dump_netlist.tcl
 
@@ -353,9 +356,9 @@ eco-netlist: eco-synth
 	  $(STAGE_ENV) DB=$(FROZEN)/final.odb DUMP=$(BUILD)/final_dump.txt $(ECO_DUMP) && \
 	  $(STAGE_ENV) NETLIST=$(FROZEN)/synth.v DUMP=$(BUILD)/synth_dump.txt $(ECO_DUMP) && \
 	  $(STAGE_ENV) NETLIST=$(BUILD)/patched/synth.v DUMP=$(BUILD)/patched_dump.txt $(ECO_DUMP) && \
-	  python3 eco/eco_netlist.py --mode synthesis --frozen $(BUILD)/synth_dump.txt --patched $(BUILD)/patched_dump.txt \
+	  PYTHONHASHSEED=0 python3 eco/eco_netlist.py --mode synthesis --frozen $(BUILD)/synth_dump.txt --patched $(BUILD)/patched_dump.txt \
 	    --points eco/points.txt --tcl $(BUILD)/edit_synthesis.tcl --report $(BUILD)/reports/eco_netlist_synthesis.txt && \
-	  python3 eco/eco_netlist.py --mode layout --frozen $(BUILD)/final_dump.txt --patched $(BUILD)/patched_dump.txt \
+	  PYTHONHASHSEED=0 python3 eco/eco_netlist.py --mode layout --frozen $(BUILD)/final_dump.txt --patched $(BUILD)/patched_dump.txt \
 	    --points eco/points.txt --chains $(FROZEN)/reports/scan_chains.txt --chains-out $(BUILD)/reports/scan_chains.txt \
 	    --tcl $(BUILD)/edit_layout.tcl --report $(BUILD)/reports/eco_netlist_layout.txt && \
 	  $(STAGE_ENV) NETLIST=$(FROZEN)/synth.v EDIT_TCL=$(BUILD)/edit_synthesis.tcl OUT=$(BUILD)/synth.v \

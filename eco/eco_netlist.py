@@ -233,6 +233,7 @@ class Model:
 DIRECTED = []
 DIRECTED_BLOCKS = 8
 DIRECTED_WORDS = {}
+DIRECTED_MATCHED = set()
 EQUAL_MASK = sum(1 << index for index in range(WIDTH) if (index // 64) % 2 == 1)
 
 
@@ -241,6 +242,7 @@ def directed_state(model, name, value):
         match = re.fullmatch(rule['regex'], name)
         if not match:
             continue
+        DIRECTED_MATCHED.add(number)
         if rule['kind'] == 'address':
             bit = int(match.group(1))
             key = (number, bit)
@@ -431,6 +433,7 @@ def run_edits(frozen, patched, library, points, mode, report, banned):
     sys.setrecursionlimit(200000)
     DIRECTED[:] = [dict(point, kind=point['old_kind']) for point in points if point['old_kind'] in ('address', 'equal')]
     DIRECTED_WORDS.clear()
+    DIRECTED_MATCHED.clear()
     report.append(f'directed pattern rules: {len(DIRECTED)}')
     edit = Editor(frozen, patched, library, mode, 'eco')
     edit.failed = False
@@ -443,6 +446,12 @@ def run_edits(frozen, patched, library, points, mode, report, banned):
 
     patched_model = Model(patched, library, 1)
     patched_model.run()
+    # A directed rule that matches no register would leave its decode to
+    # chance without a word: it fails the edit.
+    for number, rule in enumerate(DIRECTED):
+        if number not in DIRECTED_MATCHED:
+            edit.failed = True
+            report.append(f'FAIL: directed rule {rule["kind"]} {rule["regex"]} matches no register')
     frozen_model = Model(frozen, library, 1)
     frozen_model.run()
 
