@@ -243,7 +243,7 @@ def directed_state(model, name, value):
         if not match:
             continue
         DIRECTED_MATCHED.add(number)
-        if rule['kind'] == 'address':
+        if rule['old_kind'] == 'address':
             bit = int(match.group(1))
             key = (number, bit)
             if key not in DIRECTED_WORDS:
@@ -255,7 +255,7 @@ def directed_state(model, name, value):
                 DIRECTED_WORDS[key] = word << (WIDTH - count)
             low = (1 << (WIDTH - DIRECTED_BLOCKS * BLOCK)) - 1
             value = (value & low) | DIRECTED_WORDS[key]
-        elif rule['kind'] == 'equal':
+        elif rule['old_kind'] == 'equal':
             other = model.state('register:' + rule['other'] + match.group(1))
             value = (value & ~EQUAL_MASK & MASK) | (other & EQUAL_MASK)
     return value
@@ -431,7 +431,7 @@ def main():
 # to logic that the frozen netlist already has.
 def run_edits(frozen, patched, library, points, mode, report, banned):
     sys.setrecursionlimit(200000)
-    DIRECTED[:] = [dict(point, kind=point['old_kind']) for point in points if point['old_kind'] in ('address', 'equal')]
+    DIRECTED[:] = [point for point in points if point['old_kind'] in ('address', 'equal')]
     DIRECTED_WORDS.clear()
     DIRECTED_MATCHED.clear()
     report.append(f'directed pattern rules: {len(DIRECTED)}')
@@ -451,7 +451,7 @@ def run_edits(frozen, patched, library, points, mode, report, banned):
     for number, rule in enumerate(DIRECTED):
         if number not in DIRECTED_MATCHED:
             edit.failed = True
-            report.append(f'FAIL: directed rule {rule["kind"]} {rule["regex"]} matches no register')
+            report.append(f'FAIL: directed rule {rule["old_kind"]} {rule["regex"]} matches no register')
     frozen_model = Model(frozen, library, 1)
     frozen_model.run()
 
