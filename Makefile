@@ -364,9 +364,13 @@ eco-netlist: eco-synth
 	  $(STAGE_ENV) NETLIST=$(FROZEN)/synth.v EDIT_TCL=$(BUILD)/edit_synthesis.tcl OUT=$(BUILD)/synth.v \
 	    $(OPENROAD) eco/synth_netlist.tcl)
 
+# A frozen wire with a point on a detailed-route worker's edge inside a pin
+# can stop the ECO stage's router (DRT-1231); such nets lose their wires too.
 eco-edit: eco-netlist
-	$(call stage,edit,$(BUILD)/route.spef,$(FROZEN)/final.odb $(BUILD)/edit_layout.tcl eco/edit.tcl $(SETUP) constraints/func.sdc,$(THREADS),\
-	  $(STAGE_ENV) START_DB=$(FROZEN)/final.odb EDIT_TCL=$(BUILD)/edit_layout.tcl $(OPENROAD) eco/edit.tcl)
+	$(call stage,edit,$(BUILD)/route.spef,$(FROZEN)/final.odb $(BUILD)/edit_layout.tcl eco/edit.tcl eco/boundary_contacts.py \
+	  $(SETUP) constraints/func.sdc,$(THREADS),\
+	  $(STAGE_ENV) START_DB=$(FROZEN)/final.odb EDIT_TCL=$(BUILD)/edit_layout.tcl $(OPENROAD) eco/edit.tcl && \
+	  $(STAGE_ENV) $(OPENROAD) -python eco/boundary_contacts.py)
 
 eco-repair: eco-edit
 	$(call stage,eco,$(BUILD)/eco.odb,$(BUILD)/route.odb $(BUILD)/route.spef $(SETUP) flow/eco.tcl constraints/func.sdc,$(THREADS),\
