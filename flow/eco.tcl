@@ -141,7 +141,9 @@ proc route_nets {nets} {
     incr routed [llength $nets]
     puts "nets to route: [llength $nets], wires removed: $removed"
     global_route -congestion_report_file $::reports/eco_congestion.rpt
-    if {![catch {tee -variable route_log {detailed_route -output_drc $::reports/eco_drc.rpt -verbose 1}} message]} {
+    # tee runs its command word for word, without substitution, so the
+    # command is built as a list.
+    if {![catch {tee -variable route_log [list detailed_route -output_drc $::reports/eco_drc.rpt -verbose 1]} message]} {
       return $routed
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/([^/ ]+) does not have access point} $route_log]
