@@ -797,6 +797,23 @@ location and orientation, over the count of that start database. A removed
 cell counts as moved, and a resized cell that stays in place counts as
 unmoved. ``make unmoved-share`` measures it.
 
+Routing of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+The edit stage takes the wires off every net whose pins the edit or its
+repairs change, and the frozen flow's ECO stage routes them in one router
+run with the nets of its own repairs. The detailed router works the die in
+workers of 7 gcells (570 nm each), shifted by 0, -2 and -5 gcells from pass
+to pass, and it computes every pin's access points again when it starts. A
+worker takes a pin into a net when a wire point of that net lies in its box,
+and it stops the whole run with DRT-1231 when none of the pin's access points
+lies there. A frozen wire with a point exactly on a worker edge, inside a
+pin whose access points now lie beyond that edge, therefore stops the run,
+and the stage's retry starts every pass again. This happened three times in
+run r14. The edit stage therefore also takes the wires off each net with a
+wire point on a worker edge inside one of its pins (36 nets on r14's edit),
+and the router connects them with the changed nets.
+
 Scan
 ~~~~
 

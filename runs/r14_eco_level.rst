@@ -106,25 +106,28 @@ pass                      wall time (12 threads)  violations at its end
                                                   early in the next pass
 ========================  ======================  ==========================================
 
-The pin at the first start is the one of runs r10, r12 and r13, on a net
-that no edit touched; the stage took that net's wires off and started
-again. The two pins in the middle of the third pass are on changed nets: a
-new register of the lookahead, and the frozen register whose scan input the
-stitching moved (the same pin as in run r13). The stage took their nets'
-wires off and started both routers again, and the router's passes began
-again from its first, over the whole die. After the restart the passes converged
-more slowly than before it (6,370 violations after the second pass against
-3,148), and the router was stopped with 5,684 violations left, since the
-passes still needed would not have ended, with finish, GDS and sign-off,
-within the time left to land.
+The stage took the failing nets' wires off and started both routers again
+each time, and the router's passes began again from its first, over the
+whole die. After the restart the passes converged more slowly than before it
+(6,370 violations after the second pass against 3,148), and the router was
+stopped with 5,684 violations left, since the passes still needed would not
+have ended, with finish, GDS and sign-off, within the time left to land.
 
-A pin loses its access points in the middle of a pass only on nets that the
-edit changed, so a next attempt can take the wires off the nets around the
-new and restitched registers before the router starts, or start the router
-on every wire removed with the guides kept (``signoff help closing`` reports
-about 20 minutes and slack within 7 ps for that on a smaller block, though
-it gives up the ECO's aim of routing only the changed nets). Neither was
-tried here.
+When the run was stopped, the two pins in the third pass were taken for pins
+of changed nets. A later reading of the edit stage's database (commit
+e76ee87) showed otherwise: all three nets kept their frozen wires through the
+edit, and each had a wire point exactly on an edge of the router's workers
+in the failing pass, inside the failing pin. The workers are 7 gcells of
+570 nm, shifted by 0, -2 and -5 gcells in turn::
+
+    pin                                                   wire point (nm) gcell edge   pass
+    u_lookahead.g_flow[42].second_entry[46]/SE            (99750 112365)  x 175 = 7*25    first (shift 0)
+    u_lookahead.g_flow[22].first_entry[48]/D              (96900 124317)  x 170 = 7*24+2  third (shift -5)
+    u_selector.u_start_list.entry[1155]/SI                (196650 57897)  x 345 = 7*49+2  third (shift -5)
+
+A worker takes a pin into a net when a wire point of that net lies in its
+box, and stops with DRT-1231 when none of the pin's access points, computed
+again at the start of the router run, lies in it. The fix went into run r15.
 
 Timing
 ------
