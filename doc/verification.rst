@@ -476,7 +476,10 @@ them could not be matched. A directed comparison with the patched netlist
 seven registers, and none at the other addresses. With the directed
 patterns (commit 2d6ec92) the edit of r11's final database passes ``rtl``
 (6 of 6 items) and the directed comparison finds no difference. The first
-physical run, r13, used the edit without them.
+physical run, r13, used the edit without them. On the routed ECO database of
+run r15, sign-off's ``rtl`` (6 of 6 items), ``equiv`` (6 of 6) and
+``gatesim`` (24 of 24) checks pass, as do the chain trace and the scan
+flush of its eight chains.
 
 Known gaps of the ECO level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -18,6 +18,7 @@ r11    ccabc96     full sign-off     +0.002     0.00       +0.001  0         0  
 r12    744ed8c     ECO, stopped      -0.051 *   -0.9 *     n/a     n/a       n/a    n/a             r12_eco_changed_nets.rst
 r13    744cc4e     ECO level, route  -0.902 *   n/a        n/a     n/a       n/a    n/a             r13_eco_overhead.rst
 r14    2d6ec92     ECO level, route  -0.010 *   -0.1 *     n/a     n/a       n/a    n/a             r14_eco_level.rst
+r15    1e17aee     ECO level, full   -0.102     -12.34     +0.002  n/a       0      12,486.7        r15_eco_level.rst
 =====  ==========  ================  =========  =========  ======  ========  =====  ==============  =============================
 
 Setup figures are at SS with 5% derates and the specified uncertainty, and
@@ -42,6 +43,9 @@ stopped before it converged (3,069 violations after its second pass). r14
 is its second run, with the directed patterns of the netlist edit and the
 edit stage's setup rounds; its WNS and TNS (*) are the ECO stage's repair
 estimates on the placement estimate, and its router was stopped before it
-converged. r01 used
+converged. r15 is its third run, the first with an ECO database:
+its figures are the full sign-off's on that database (``SIGNOFF FAIL``, with
+setup, data slew and clock slew missed), and its DRC figure the deck's
+judged markers. r01 used
 the working tree just before its commit; r02 used that of its commit without
 the expiry change in the flow state unit.
