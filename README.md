@@ -19,9 +19,10 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 There are two levels. The frozen design (`doorway_txs`) is signed off. The
 per-packet overhead of the requirements' ECO item is a second level
-(`doorway_txs_eco`) on the frozen design's final database; it is **not yet
-signed off**, and its state is in the section after the frozen design's
-table.
+(`doorway_txs_eco`) on the frozen design's final database. Its routed
+database exists (run r15), but it is **not signed off**: sign-off's verdict
+on it is `SIGNOFF FAIL`, with setup, data slew and clock slew missed, and
+its state is in the section after the frozen design's table.
 
 ### Frozen design
 
@@ -76,7 +77,11 @@ gate is ICGx2 in SLVT in the tree; the hold repairs see the inputs' minimum
 delays lowered by 20 ps; a flow fanout limit of 24 splits wide nets; and the
 ECO stage is in the chain to the final database. Setup at SS went from
 -97.6 ps on 146 endpoints to +2.1 ps, clk insertion from 356.7 to 326.5 ps.
-The ECO stage had nothing to repair on r11's routed database.
+The ECO stage had nothing to repair on r11's routed database. Its routing
+path, which therefore never ran on this level, passed the router's DRC
+report path unsubstituted and was fixed after r11 (commit 1e17aee); the
+stage, run again with the fix, wrote a byte-identical `eco.odb`, so the
+finish and GDS stages of r11 stay up to date.
 
 Still open, though no sign-off item:
 
@@ -117,22 +122,43 @@ RTL, testbench and model changes are patches in `eco/`, which
   and the two starts stopped before r14 (see its record) used the edit
   without them.
 - Physical: `eco/edit.tcl` places the new cells, repairs setup in rounds on
-  the placement estimate and takes the wires off every changed net; the
-  frozen flow's ECO stage repairs again and routes them. Run r14 (commit
-  2d6ec92, [runs/r14_eco_level.rst](runs/r14_eco_level.rst)): 3,316 cells
-  added and 285 removed by the edit, 373 added by its repairs, 222 frozen
-  cells resized and 1,094 given another threshold; on the placement
-  estimate with propagated clocks the edit left -56.1 ps and the ECO
-  stage's repairs -10 ps on 10 endpoints, with 85 hold buffers (run r11's
-  own database reads -13.9 ps on that estimate, +2.1 ps at sign-off). Its
-  router was stopped after 2 h 17 min with 5,684 violations left: two pins
-  on changed nets lost their access points (DRT-1231) in the middle of its
-  third pass, and the stage's retry began every pass again. The first attempt, run r13 (commit 744cc4e, first
-  patch), missed setup by 902 ps on the estimate and was stopped in its
-  third router pass ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst)).
-- Not yet done: the ECO database (its router run has not converged in
-  either attempt), its sign-off run, the 97% unmoved share
-  (`make unmoved-share`), its hand-off views, and release 1.0.
+  the placement estimate and takes the wires off every changed net, and
+  `eco/boundary_contacts.py` also takes them off each net whose frozen wire
+  has a point on a detailed-route worker edge inside a pin (36 nets); such
+  wires had stopped run r14's router three times with DRT-1231. The frozen
+  flow's ECO stage then repairs again and routes them in one router run.
+- Run r15 (commit 1e17aee, [runs/r15_eco_level.rst](runs/r15_eco_level.rst),
+  picture `runs/r15_final.png`): 3,316 cells added and 285 removed by the
+  edit, 373 added by its repairs; the router ran without a stop and reached
+  0 violations after 10 passes (1 h 38 min at 12 threads, 38.2 GB). The full
+  sign-off run on the ECO database (`make signoff-eco THREADS=12
+  SIGNOFF_ARGS=--record`) gives `SIGNOFF FAIL doorway_txs_eco (not signed
+  off): 26 passed; failed: slack, clocks, electrical`. Its misses, each in
+  `signoff/pending`: setup at SS in func, -101.8 ps on 476 endpoints (the
+  overhead register's cross-clock write path and the refill's select into
+  every flow's lookahead entry); data slew at SS, 0.370 ns against 0.32 ns
+  on 28 pins, most of them new cells'; clock slew at TT, 64.3 ps against 60 ps on 13
+  pins. Every repair of the level ran on the placement estimate, which read
+  -10 ps. `frozen` (ports, pins, pin order, outline), `rtl`, `equiv`,
+  `gatesim`, `lvs`, `drc`, `routing`, `ir` and `bench` pass, and so do the
+  project's own scripts: unmoved share 99.45% (at least 97%; 147 cells
+  moved, 285 removed), SLVT share 19.69%, clk insertion 337.8 ps at SS with
+  56.9 ps skew, chains and scan flush. The hand-off views of this database were written
+  (`make handoff-views BUILD=build/doorway_txs_eco
+  SIGNOFF_OUT=build/signoff-eco`, from r15's build): 13 of 13 sessions
+  passed, and their SS setup report reads -101.82 ps as sign-off does, so
+  they serve floorplanning and pin checks at the top, not timing sign-off.
+  The release bars on the same database (`signoff run
+  signoff/doorway_txs_eco.toml --release`) give `SIGNOFF FAIL doorway_txs_eco
+  (not signed off): 27 passed; failed: slack, clocks, electrical`: the
+  record check passes (18 of 18 figures within tolerance), and the five
+  open items fail there, since the release bars allow nothing open.
+- Open: a repair pass of the frozen flow's ECO stage on this database with
+  its extracted parasitics (sizing, pin swaps, slew repair and the router
+  run of what they change), then the ECO level's sign-off again, and release
+  1.0. Runs r13 (commit 744cc4e) and r14 (commit 2d6ec92) were stopped in
+  their routers ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst),
+  [runs/r14_eco_level.rst](runs/r14_eco_level.rst)).
 
 FLOWS is 48: the first synthesis at 64 flows gave 90,031 cells, so the sizing
 rule takes the low end of the accepted range (run r01). The planned size is
@@ -183,8 +209,9 @@ the same for the ECO level on its patched copy, and the ECO level's
 `signoff run --early` on its patched netlist. Each step's log is printed when
 it ends, and the run ends with a line `N passed, N failed`. From a clean
 clone of commit 04196ec with an empty HOME, `.ci/run` passed 10 of 10 steps
-in 22 min 43 s, and CI on the landing of commit 8542d0f passed in 1,236 s
-(20 min 36 s), against the aim of 20 minutes: the place step alone took
+in 22 min 43 s, and CI passed in 1,236 s (20 min 36 s) on the landing of
+commit 8542d0f and in 1,307 s (21 min 47 s) on that of commit f021c15,
+against the aim of 20 minutes: the place step alone took
 1,272 s in the rehearsal, most of it in global placement, which runs on
 about one thread, and the frozen place stage cannot change.
 
@@ -216,7 +243,7 @@ stages; a run repeats exactly only at the same counts.
 | `make clock-tree` | insertion delay and skew of both clocks at SS and FF |
 | `make slvt-share`, `utilization` | the SLVT share of the cells and the utilization against the floorplan |
 | `make signoff` | all of the above from the final database, with the full sign-off run |
-| `make eco-level` | the ECO level in `build/doorway_txs_eco`: patched copy (`eco-source`), its synthesis (`eco-synth`), the netlist edit (`eco-netlist`), placement and setup repair of the new cells with the changed nets' wires taken off (`eco-edit`), then the frozen flow's ECO stage (repair and routing of the changed nets), finish and GDS stages, at `ECO_THREADS` (12) |
+| `make eco-level` | the ECO level in `build/doorway_txs_eco`: patched copy (`eco-source`), its synthesis (`eco-synth`), the netlist edit (`eco-netlist`), placement and setup repair of the new cells with the changed nets' wires taken off, and those of nets with a frozen wire point on a router worker's edge inside a pin (`eco-edit`), then the frozen flow's ECO stage (repair and routing of the changed nets), finish and GDS stages, at `ECO_THREADS` (12) |
 | `make signoff-eco` | the ECO level's sign-off run and own scripts, with the unmoved share |
 | `make eco-function`, `eco-early` | the ECO level's checks in CI |
 | `make handoff` | the hand-off views of both final databases in each level's `handoff` folder (after `make signoff`); `make handoff-views BUILD=...` one |
