@@ -179,6 +179,21 @@ cells at synthesis        76,966          79,919              about 77,500
 router violations         0               0                   0
 ========================  ==============  ==================  ==============
 
+Hand-off views and release bars
+-------------------------------
+
+``make handoff-views BUILD=build/doorway_txs_eco SIGNOFF_OUT=build/signoff-eco``
+wrote the views of this database: 13 of 13 sessions passed, and the SS setup
+report in them reads ``worst slack max -101.82``, as sign-off does.
+``signoff run signoff/doorway_txs_eco.toml -D build=build/doorway_txs_eco
+--release``::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL doorway_txs_eco (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults
+
+Each failing item there is marked ``[open: ...]`` with its pending row: the
+release bars let nothing stay open.
+
 Next step
 ---------
 
