@@ -199,7 +199,7 @@ flow's stages. Only the ASAP7 kit is used.
 ## Commands
 
 The test command is `make ci` (what `.ci/run` runs). It runs two lanes side
-by side: the flow to a placed database with `THREADS` (11 in `.ci/run`, with
+by side: the flow to a placed database with `THREADS` (8 in `.ci/run`, with
 jemalloc preloaded for the flow's stages), then `signoff run --early` on it
 and the floorplan and scan flop check; and, with `CI_CHECK_THREADS` (4), the
 model checks, the proof of the tag compare, the check of the selector's tag
@@ -207,13 +207,14 @@ copies, the four-state reset simulation,
 `signoff run signoff/doorway_txs.toml --only lock,design,bench,coverage,mutants`,
 the same for the ECO level on its patched copy, and the ECO level's
 `signoff run --early` on its patched netlist. Each step's log is printed when
-it ends, and the run ends with a line `N passed, N failed`. From a clean
-clone of commit 04196ec with an empty HOME, `.ci/run` passed 10 of 10 steps
-in 22 min 43 s, and CI passed in 1,236 s (20 min 36 s) on the landing of
-commit 8542d0f and in 1,307 s (21 min 47 s) on that of commit f021c15,
-against the aim of 20 minutes: the place step alone took
-1,272 s in the rehearsal, most of it in global placement, which runs on
-about one thread, and the frozen place stage cannot change.
+it ends, and the run ends with a line `N passed, N failed`. With 11 threads
+for the flow, CI took 1,236 s and 1,307 s on the landings of commits 8542d0f
+and f021c15, and a clean clone of commit 04196ec took 1,364 s (place step
+1,272 s), against the aim of 20 minutes: the place stage's parallel loops
+waited on cores that the checks' tools held. From a clean clone of commit
+e3128dc with an empty HOME and 8 threads for the flow, `.ci/run` passed 10
+of 10 steps in 1,046 s (17 min 26 s; place step 956 s, of which the place
+stage 706 s against 981 s before).
 
 `make signoff` builds every result from a clean checkout to GDS, runs the full
 `signoff run` on it and then the project's own scripts, then builds the ECO
