@@ -210,8 +210,9 @@ the same for the ECO level on its patched copy, and the ECO level's
 it ends, and the run ends with a line `N passed, N failed`. With 11 threads
 for the flow, CI took 1,236 s and 1,307 s on the landings of commits 8542d0f
 and f021c15, and a clean clone of commit 04196ec took 1,364 s (place step
-1,272 s), against the aim of 20 minutes: the place stage's parallel loops
-waited on cores that the checks' tools held. From a clean clone of commit
+1,272 s), against the aim of 20 minutes, most likely because the place
+stage's parallel loops waited on cores that the checks' tools held (one
+comparison, not measured further). From a clean clone of commit
 e3128dc with an empty HOME and 8 threads for the flow, `.ci/run` passed 10
 of 10 steps in 1,046 s (17 min 26 s; place step 956 s, of which the place
 stage 706 s against 981 s before).
