@@ -199,8 +199,20 @@ Next step
 
 Every repair of this level ran on the placement estimate, and the routed
 wires of the new cones came out longer than it. The frozen flow's ECO stage
-repairs on extracted parasitics, so a second pass of it on this database
-(threshold swaps, sizing and pin swaps, slew repair, and the router run of
-the nets that they change) is the next run. The two worst groups of paths
-may need more than sizing: the cross-clock write path of the overhead
-register and the broadcast of the refill's select to 48 flows.
+repairs on extracted parasitics, so its repair steps were tried on this
+database (the stage's script up to its list of changed nets, in a scratch
+folder, with reports after each step; nothing routed)::
+
+    after the slew repair      worst slack -0.10 ns, TNS -12.26 ns, 7 pins over the slew limit (worst 0.35 ns)
+    after the threshold swaps  worst slack -0.09 ns, TNS -6.07 ns
+    after sizing and hold      worst slack -0.05 ns, TNS -0.90 ns, hold 0.00
+    changed cells 97, nets 299
+
+A second pass of the stage alone would therefore leave about -50 ps and
+seven slew violations before its router run, so it is not enough. The
+repairs that add buffers have to see routed wire lengths before the ECO
+stage: the edit stage's setup and slew repairs can run on a global-route
+estimate of the changed nets rather than the placement estimate. The two
+worst groups of paths may also need their cells placed closer together or a
+change to the patch: the cross-clock write path of the overhead register
+and the broadcast of the refill's result to 48 flows.
