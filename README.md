@@ -153,10 +153,14 @@ RTL, testbench and model changes are patches in `eco/`, which
   (not signed off): 27 passed; failed: slack, clocks, electrical`: the
   record check passes (18 of 18 figures within tolerance), and the five
   open items fail there, since the release bars allow nothing open.
-- Open: a repair pass of the frozen flow's ECO stage on this database with
-  its extracted parasitics (sizing, pin swaps, slew repair and the router
-  run of what they change), then the ECO level's sign-off again, and release
-  1.0. Runs r13 (commit 744cc4e) and r14 (commit 2d6ec92) were stopped in
+- Open: closing the ECO level. The frozen flow's ECO stage, whose repairs
+  work on extracted parasitics, was tried on this database without routing
+  and left -50 ps and seven slew violations (r15's record), so the edit
+  stage's own repairs must first see routed wire lengths (a global-route
+  estimate of the changed nets), and the two worst path groups may need
+  closer placement or a change to the patch. Then the ECO level's sign-off
+  again, and release 1.0. Runs r13 (commit 744cc4e) and r14 (commit 2d6ec92)
+  were stopped in
   their routers ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst),
   [runs/r14_eco_level.rst](runs/r14_eco_level.rst)).
 
