@@ -164,6 +164,24 @@ RTL, testbench and model changes are patches in `eco/`, which
   their routers ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst),
   [runs/r14_eco_level.rst](runs/r14_eco_level.rst)).
 
+The ECO level's targets against run r15 (the build of commit 1e17aee, full
+sign-off run and own scripts):
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| setup at SS, func and shift | 0 ps | -101.8 ps in func (476 endpoints), shift passes | r15, 1e17aee, **miss** |
+| hold at FF, func and shift | 0 ps | +2.4 ps | r15, 1e17aee |
+| data slew | 0.32 ns | 0.370 ns on 28 pins at SS | r15, 1e17aee, **miss** |
+| clock slew at register pins | 60 ps at TT | 64.3 ps on 13 pins | r15, 1e17aee, **miss** |
+| clock insertion, clk / axi_clk | 350 ps / 420 ps | 337.8 ps / 311.4 ps at SS | r15, 1e17aee |
+| clock skew | 80 ps | 56.9 ps at SS, 54.2 ps at FF (clk); 4.0 ps (axi_clk) | r15, 1e17aee |
+| standard cells unmoved | at least 97% | 99.45% | r15, 1e17aee |
+| SLVT share | at most 28% of cells | 19.69% | r15, 1e17aee |
+| static IR drop | 3% | 2.73% | r15, 1e17aee |
+| outline, pins, pin order | as the frozen design | kept (sign-off's `frozen` check) | r15, 1e17aee |
+| router violations, DRC, LVS | 0, sign-off | 0, pass, pass | r15, 1e17aee |
+| dequeue / enqueue cycles per descriptor, idle latency | 2.0 / 2.0 / 12 cycles | 2.0 / 2.0 / 10 | r15, 1e17aee |
+
 FLOWS is 48: the first synthesis at 64 flows gave 90,031 cells, so the sizing
 rule takes the low end of the accepted range (run r01). The planned size is
 about 77,500 cells at FLOWS = 48; the cell counts of each RTL, with their
