@@ -366,10 +366,13 @@ eco-netlist: eco-synth
 
 # A frozen wire with a point on a detailed-route worker's edge inside a pin
 # can stop the ECO stage's router (DRT-1231); such nets lose their wires too.
+# The edit stage's last repairs read the frozen database's extracted
+# parasitics for the nets that keep their wires (eco/merge_spef.py).
 eco-edit: eco-netlist
-	$(call stage,edit,$(BUILD)/route.spef,$(FROZEN)/final.odb $(BUILD)/edit_layout.tcl eco/edit.tcl eco/boundary_contacts.py \
-	  $(SETUP) constraints/func.sdc,$(THREADS),\
-	  $(STAGE_ENV) START_DB=$(FROZEN)/final.odb EDIT_TCL=$(BUILD)/edit_layout.tcl $(OPENROAD) eco/edit.tcl && \
+	$(call stage,edit,$(BUILD)/route.spef,$(FROZEN)/final.odb $(FROZEN)/eco.spef $(BUILD)/edit_layout.tcl eco/edit.tcl \
+	  eco/merge_spef.py eco/boundary_contacts.py $(SETUP) constraints/func.sdc,$(THREADS),\
+	  $(STAGE_ENV) START_DB=$(FROZEN)/final.odb FROZEN_SPEF=$(FROZEN)/eco.spef EDIT_TCL=$(BUILD)/edit_layout.tcl \
+	  $(OPENROAD) eco/edit.tcl && \
 	  $(STAGE_ENV) $(OPENROAD) -python eco/boundary_contacts.py)
 
 eco-repair: eco-edit

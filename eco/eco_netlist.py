@@ -588,7 +588,15 @@ def run_edits(frozen, patched, library, points, mode, report, banned):
                     break
                 length += 1
             return length
-        return max(sorted(candidates), key=common)
+        # Among the registers with the longest common name, the one whose
+        # clock net has the fewest loads, new registers included, so that
+        # new registers spread over the leaf nets of their clock tree rather
+        # than load one leaf (in run r15, six new registers on one leaf net
+        # took its clock slew over the limit).
+        # The loads of a net include the new registers already connected.
+        def clock_load(name):
+            return len(frozen.loads.get(frozen.net_of(name, 'CLK'), []))
+        return max(sorted(candidates), key=lambda name: (common(name), -clock_load(name)))
 
     def new_flop(patched_flop, pin):
         key = patched.key(patched_flop)

@@ -1,6 +1,6 @@
 diff -ru a/rtl/doorway_txs.sv b/rtl/doorway_txs.sv
---- a/rtl/doorway_txs.sv	2026-12-26 09:46:32.123873031 +0000
-+++ b/rtl/doorway_txs.sv	2026-12-26 09:46:32.133226520 +0000
+--- a/rtl/doorway_txs.sv	2026-12-26 22:45:29.047022416 +0000
++++ b/rtl/doorway_txs.sv	2026-12-26 22:45:29.055992085 +0000
 @@ -92,6 +92,7 @@
    logic [31:0]         ack_rdata;
    logic                core_ready;
@@ -34,8 +34,8 @@ diff -ru a/rtl/doorway_txs.sv b/rtl/doorway_txs.sv
    );
  
 diff -ru a/rtl/txs_config.sv b/rtl/txs_config.sv
---- a/rtl/txs_config.sv	2026-12-26 09:46:32.124490228 +0000
-+++ b/rtl/txs_config.sv	2026-12-26 09:46:32.130671959 +0000
+--- a/rtl/txs_config.sv	2026-12-26 22:45:29.047596873 +0000
++++ b/rtl/txs_config.sv	2026-12-26 22:45:29.209801959 +0000
 @@ -21,6 +21,9 @@
    // FLOW ENABLES
    output logic [FLOWS-1:0]     flow_enable,
@@ -62,9 +62,11 @@ diff -ru a/rtl/txs_config.sv b/rtl/txs_config.sv
    localparam logic [63:0] FLOW_EXISTS = 64'({FLOWS{1'b1}});
  
    logic [2:0]  discard_flags;
-@@ -72,13 +76,21 @@
+@@ -71,14 +75,24 @@
+   logic        map_miss;
    logic        flow_missing;
    logic        strobe_short;
++  logic        weight_error;
    logic        access_error;
 +  logic        scheduler_empty;
 +  logic        overhead_refused;
@@ -75,7 +77,8 @@ diff -ru a/rtl/txs_config.sv b/rtl/txs_config.sv
    assign flow_missing = !FLOW_EXISTS[req_addr[7:2]];
    assign strobe_short = req_write & (req_wstrb[2:0] != 3'b111);
 -  assign access_error = map_miss | (weight_space & (flow_missing | strobe_short));
-+  assign access_error = map_miss | (weight_space & (flow_missing | strobe_short)) | overhead_refused;
++  assign weight_error = map_miss | (weight_space & (flow_missing | strobe_short));
++  assign access_error = weight_error | overhead_refused;
 +
 +  // The overhead changes only while no descriptor is held, so that every
 +  // held tag and every advance of V use one value. A descriptor accepted in
@@ -85,7 +88,18 @@ diff -ru a/rtl/txs_config.sv b/rtl/txs_config.sv
  
    // ACCESS CONTROL
    logic weight_busy;
-@@ -128,6 +140,7 @@
+@@ -91,7 +105,9 @@
+ 
+   assign weight_busy = weight_req | weight_capture;
+   assign start = req & !ack & core_ready & !weight_busy;
+-  assign weight_start = start & weight_space & !access_error;
++  // A refused overhead write is never a weight access, so the weight path
++  // starts on the errors of the weight space alone.
++  assign weight_start = start & weight_space & !weight_error;
+ 
+   // Flop registers, reserved addresses and errors finish in the cycle they start.
+   assign direct_finish = start & !weight_start;
+@@ -128,6 +144,7 @@
        ADDR_ID:            register_value = ID_VALUE;
        ADDR_STATUS:        register_value = 32'(core_ready);
        ADDR_DISCARD_FLAGS: register_value = 32'(discard_flags);
@@ -93,14 +107,19 @@ diff -ru a/rtl/txs_config.sv b/rtl/txs_config.sv
        ADDR_ENQ_COUNT:     register_value = enq_count;
        ADDR_DEQ_COUNT:     register_value = deq_count;
        ADDR_DISCARD_COUNT: register_value = discard_count;
-@@ -221,6 +234,19 @@
+@@ -221,6 +238,24 @@
      end
    end
  
 +  // PER-PACKET OVERHEAD
 +  logic overhead_write;
 +
-+  assign overhead_write = register_write & (byte_address == ADDR_OVERHEAD) & req_wstrb[0] & !overhead_refused;
++  // The write enable in full rather than through register_write and the
++  // refusal: the overhead's address is outside the weight space, so there
++  // register_write is start & req_write, and a write is refused exactly when
++  // the scheduler holds a descriptor. This keeps the error and start terms
++  // off the enable's path from the register port's address.
++  assign overhead_write = start & req_write & (byte_address == ADDR_OVERHEAD) & req_wstrb[0] & scheduler_empty;
 +
 +  always_ff @(posedge clk) begin
 +    if (srst) begin
@@ -114,8 +133,8 @@ diff -ru a/rtl/txs_config.sv b/rtl/txs_config.sv
    // Each counter has its own gated clock, which ticks on its event and in reset.
    logic enq_count_clock;
 diff -ru a/rtl/txs_pkg.sv b/rtl/txs_pkg.sv
---- a/rtl/txs_pkg.sv	2026-12-26 09:46:32.125235255 +0000
-+++ b/rtl/txs_pkg.sv	2026-12-26 09:46:32.131241187 +0000
+--- a/rtl/txs_pkg.sv	2026-12-26 22:45:29.048176189 +0000
++++ b/rtl/txs_pkg.sv	2026-12-26 22:45:29.056576862 +0000
 @@ -16,9 +16,12 @@
    localparam int SLOT_W   = 6;
    localparam int BANKS    = 16;
@@ -130,8 +149,8 @@ diff -ru a/rtl/txs_pkg.sv b/rtl/txs_pkg.sv
    // TAG COMPARE
    // a <= b modulo 2^24
 diff -ru a/rtl/txs_selector.sv b/rtl/txs_selector.sv
---- a/rtl/txs_selector.sv	2026-12-26 09:46:32.125761492 +0000
-+++ b/rtl/txs_selector.sv	2026-12-26 09:46:32.132362530 +0000
+--- a/rtl/txs_selector.sv	2026-12-26 22:45:29.048620312 +0000
++++ b/rtl/txs_selector.sv	2026-12-26 22:45:29.056789160 +0000
 @@ -27,6 +27,8 @@
    input  logic [LEN_W-1:0]     succ_length,
    input  logic [HANDLE_W-1:0]  succ_handle,
@@ -210,8 +229,8 @@ diff -ru a/rtl/txs_selector.sv b/rtl/txs_selector.sv
    // The finish list's eligibility compares read two copies of the selection time, one for
    // each half of the list. They are read only in A cycles, and an A cycle always follows a B
 diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
---- a/rtl/txs_tag_unit.sv	2026-12-26 09:46:32.126682329 +0000
-+++ b/rtl/txs_tag_unit.sv	2026-12-26 09:46:32.133396939 +0000
+--- a/rtl/txs_tag_unit.sv	2026-12-26 22:45:29.049271503 +0000
++++ b/rtl/txs_tag_unit.sv	2026-12-26 22:45:29.057057653 +0000
 @@ -7,6 +7,7 @@
    input  logic                 scan_en,
    input  logic                 cycle_a,
