@@ -628,6 +628,16 @@ performed only when, in ``W``, ``ENQ_COUNT`` equals ``DEQ_COUNT`` and
 ``enq_accept`` is low. Note that the flow's own count, which the ``e0`` checks
 read, rises a cycle earlier, at the end of ``e0``.
 
+The write enable is formed in full, as the access's start, the write, the
+address, strobe 0 and that count comparison, rather than from the general
+register-write term and the refusal. The two forms are equal, because
+``OVERHEAD`` lies outside the weight space, so no access to it starts a
+weight access. In the full form the error and start terms do not lie on the
+enable's path from the register port's address, which in run r15 crossed
+14 new cells and missed setup by 101.8 ps. For the same reason, a weight
+access starts on the errors of the weight space alone, as in the frozen
+design, and the refusal joins only the response's error.
+
 A performed write therefore finds every descriptor whose ``e0`` came before
 ``W`` already sent, so no descriptor charged with the old value is left in the
 block. A descriptor whose ``e0`` is ``W`` or later, including one still in the
@@ -820,7 +830,11 @@ Scan
 The new flops are scan flops (SDFH), like every other flop. Each one is
 paired with a frozen flop on the same clock net whose name is nearest its own
 (its sibling), and joins the sibling's chain directly after it, or after the
-new flops that already follow it. Every new flop is clocked by ``clk``, so
+new flops that already follow it. Among the frozen flops whose names are
+equally near, the sibling is the one whose clock leaf net has the fewest
+loads, new flops counted, and the new flop joins that leaf net. In run r15,
+where the first such flop was taken, six new flops joined one leaf net of
+25 loads and took its clock slew to 64.3 ps at TT, over the 60 ps limit. Every new flop is clocked by ``clk``, so
 all 149 go to the seven core chains, and chain 7 on ``axi_clk`` keeps its 96
 flops. Each core chain grows by the new flops whose siblings it holds, and
 the chains are not balanced again. The netlist step of the ECO level writes the chain list with
