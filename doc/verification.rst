@@ -398,7 +398,15 @@ folder, ``build/doorway_txs_eco/src/tests/cases``.
 +-------------------------------------------+----------------------------------------------------------+
 
 ``signoff run signoff/doorway_txs_eco.toml --only lock,design,bench`` passed
-on commit aaf1c89 (lock 2 of 2, design 14 of 14, bench 16 of 16). The ECO
+on commit aaf1c89 (lock 2 of 2, design 14 of 14, bench 16 of 16). The
+fourth patch (commit fc47843) writes the overhead register's write enable
+and the weight access's start in full (the plan's section "Write rule");
+the two forms equal the third patch's. On it, ``make eco-function`` passed
+(lock 2 of 2, design 14 of 14, coverage 3 of 3, bench 16 of 16, mutants 2 of
+2 with one survivor, write-mask bit 47, the equivalent one below), and
+``make eco-early`` passed its four checks (lock, exceptions, constrained,
+sdc). The fault trials below ran on the third patch and were not run again
+on the fourth. The ECO
 level's full sign-off run, with the bench on the RTL and on both netlists,
 coverage and mutants, is recorded with its figures in the run table
 (Doorway-TXS runs).

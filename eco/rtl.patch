@@ -1,6 +1,6 @@
 diff -ru a/rtl/doorway_txs.sv b/rtl/doorway_txs.sv
---- a/rtl/doorway_txs.sv	2026-12-26 22:45:29.047022416 +0000
-+++ b/rtl/doorway_txs.sv	2026-12-26 22:45:29.055992085 +0000
+--- a/rtl/doorway_txs.sv	2026-12-27 00:00:26.088836433 +0000
++++ b/rtl/doorway_txs.sv	2026-12-27 00:00:26.097181110 +0000
 @@ -92,6 +92,7 @@
    logic [31:0]         ack_rdata;
    logic                core_ready;
@@ -34,8 +34,8 @@ diff -ru a/rtl/doorway_txs.sv b/rtl/doorway_txs.sv
    );
  
 diff -ru a/rtl/txs_config.sv b/rtl/txs_config.sv
---- a/rtl/txs_config.sv	2026-12-26 22:45:29.047596873 +0000
-+++ b/rtl/txs_config.sv	2026-12-26 22:45:29.209801959 +0000
+--- a/rtl/txs_config.sv	2026-12-27 00:00:26.089277990 +0000
++++ b/rtl/txs_config.sv	2026-12-27 00:00:26.097546174 +0000
 @@ -21,6 +21,9 @@
    // FLOW ENABLES
    output logic [FLOWS-1:0]     flow_enable,
@@ -133,8 +133,8 @@ diff -ru a/rtl/txs_config.sv b/rtl/txs_config.sv
    // Each counter has its own gated clock, which ticks on its event and in reset.
    logic enq_count_clock;
 diff -ru a/rtl/txs_pkg.sv b/rtl/txs_pkg.sv
---- a/rtl/txs_pkg.sv	2026-12-26 22:45:29.048176189 +0000
-+++ b/rtl/txs_pkg.sv	2026-12-26 22:45:29.056576862 +0000
+--- a/rtl/txs_pkg.sv	2026-12-27 00:00:26.089639488 +0000
++++ b/rtl/txs_pkg.sv	2026-12-27 00:00:26.097782888 +0000
 @@ -16,9 +16,12 @@
    localparam int SLOT_W   = 6;
    localparam int BANKS    = 16;
@@ -149,8 +149,8 @@ diff -ru a/rtl/txs_pkg.sv b/rtl/txs_pkg.sv
    // TAG COMPARE
    // a <= b modulo 2^24
 diff -ru a/rtl/txs_selector.sv b/rtl/txs_selector.sv
---- a/rtl/txs_selector.sv	2026-12-26 22:45:29.048620312 +0000
-+++ b/rtl/txs_selector.sv	2026-12-26 22:45:29.056789160 +0000
+--- a/rtl/txs_selector.sv	2026-12-27 00:00:26.089809798 +0000
++++ b/rtl/txs_selector.sv	2026-12-27 00:00:26.098025503 +0000
 @@ -27,6 +27,8 @@
    input  logic [LEN_W-1:0]     succ_length,
    input  logic [HANDLE_W-1:0]  succ_handle,
@@ -229,8 +229,8 @@ diff -ru a/rtl/txs_selector.sv b/rtl/txs_selector.sv
    // The finish list's eligibility compares read two copies of the selection time, one for
    // each half of the list. They are read only in A cycles, and an A cycle always follows a B
 diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
---- a/rtl/txs_tag_unit.sv	2026-12-26 22:45:29.049271503 +0000
-+++ b/rtl/txs_tag_unit.sv	2026-12-26 22:45:29.057057653 +0000
+--- a/rtl/txs_tag_unit.sv	2026-12-27 00:00:26.090237951 +0000
++++ b/rtl/txs_tag_unit.sv	2026-12-27 00:00:26.264443449 +0000
 @@ -7,6 +7,7 @@
    input  logic                 scan_en,
    input  logic                 cycle_a,
@@ -255,7 +255,7 @@ diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
    // WEIGHT MEMORY
    // Front-bound reads take B cycles and refill reads A cycles. The register
    // port gets only the cycles that neither uses.
-@@ -158,12 +168,31 @@
+@@ -158,12 +168,35 @@
      end
    end
  
@@ -283,13 +283,17 @@ diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
 +  // A wire length of 2^14 or more is 2^14 + r with r below 64, and its
 +  // increment is then w + ((r * w) >> 14) exactly.
 +  assign front_product = INC_W'((PROD_W'(front_wire_length[LEN_W-1:0]) * PROD_W'(front_weight)) >> FRAC_W);
-+  assign front_extra = INC_W'((PROD_W'({1'b1, {(LEN_W-OVERHEAD_W){1'b0}}, front_wire_length[OVERHEAD_W-1:0]}) * PROD_W'(front_weight)) >> FRAC_W);
++  txs_top_increment u_front_extra (
++    .r         (front_wire_length[OVERHEAD_W-1:0]),
++    .w         (front_weight),
++    .increment (front_extra)
++  );
 +  assign front_product_base = srst ? '0 : front_product;
 +  assign front_increment = front_wire_length[LEN_W] ? front_extra : front_product_base;
  
    always_ff @(posedge clk) begin
      if (srst) begin
-@@ -202,8 +231,21 @@
+@@ -202,8 +235,21 @@
    logic                refill_early;
    logic                refill_late;
    logic [WEIGHT_W-1:0] refill_weight;
@@ -312,7 +316,7 @@ diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
  
    always_ff @(posedge clk) begin
      if (srst) begin
-@@ -226,16 +268,24 @@
+@@ -226,16 +272,28 @@
      if (srst) begin
        refill_weight    <= '0;
        refill_length    <= '0;
@@ -333,13 +337,17 @@ diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
 +  logic [INC_W-1:0] refill_extra;
 +
 +  assign refill_product = INC_W'((PROD_W'(refill_length) * PROD_W'(refill_weight)) >> FRAC_W);
-+  assign refill_extra = INC_W'((PROD_W'({1'b1, {(LEN_W-OVERHEAD_W){1'b0}}, refill_length[OVERHEAD_W-1:0]}) * PROD_W'(refill_weight)) >> FRAC_W);
++  txs_top_increment u_refill_extra (
++    .r         (refill_length[OVERHEAD_W-1:0]),
++    .w         (refill_weight),
++    .increment (refill_extra)
++  );
 +  assign refill_increment = refill_wire_top ? refill_extra : refill_product;
 +  assign refill_land_increment = refill_increment;
    assign refill_land = refill_late;
  
    // NEW HEAD TAGS
-@@ -252,11 +302,22 @@
+@@ -252,11 +310,22 @@
    logic [TAG_W-1:0] head_finish_next;
    logic [TAG_W-1:0] head_finish_inverted;
  
@@ -365,3 +373,75 @@ diff -ru a/rtl/txs_tag_unit.sv b/rtl/txs_tag_unit.sv
  
    always_ff @(posedge clk) begin
      if (srst) begin
+@@ -296,3 +365,71 @@
+   assign head_finish_back = ~head_finish_inverted;
+ 
+ endmodule
++
++// INCREMENT OF A LONG WIRE LENGTH
++// A wire length of 2^14 or more is 2^14 + r with r below 64, and its
++// increment is ((2^14 + r) * w) >> 14. The six partial products of r and
++// the row w << 14 are summed in four levels of full adders to two rows, and
++// the two rows by a prefix adder. The two rows and each prefix level are
++// kept wires, so that synthesis maps the adder level by level; mapped as
++// one cone, its carry ran through 15 cells (run r15).
++module txs_top_increment
++  import txs_pkg::*;
++(
++  input  logic [OVERHEAD_W-1:0] r,
++  input  logic [WEIGHT_W-1:0]   w,
++  output logic [INC_W-1:0]      increment
++);
++  localparam int N = PROD_W;                 // (2^14 + 63) * (2^21 - 1) is below 2^36
++  localparam int LEVELS = $clog2(N);
++
++  logic [N-1:0] row [0:6];
++  for (genvar i = 0; i < 6; i++) begin : g_row
++    assign row[i] = N'(w & {WEIGHT_W{r[i]}}) << i;
++  end
++  assign row[6] = N'(w) << FRAC_W;
++
++  // CARRY-SAVE SUM: 7 rows to 5, 4, 3 and 2.
++  function automatic logic [2*N-1:0] full_add(logic [N-1:0] a, logic [N-1:0] b, logic [N-1:0] c);
++    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
++  endfunction
++
++  logic [N-1:0] s1a, c1a, s1b, c1b, s2, c2, s3, c3;
++  (* keep *) logic [N-1:0] sum_row;
++  (* keep *) logic [N-1:0] carry_row;
++
++  assign {c1a, s1a} = full_add(row[0], row[1], row[2]);
++  assign {c1b, s1b} = full_add(row[3], row[4], row[5]);
++  assign {c2, s2} = full_add(s1a, c1a, s1b);
++  assign {c3, s3} = full_add(s2, c2, c1b);
++  assign {carry_row, sum_row} = full_add(s3, c3, row[6]);
++
++  // PREFIX ADDER (Kogge-Stone): generate and propagate over 2^k bits.
++  logic [N-1:0] half_sum;
++  logic [N-1:0] generate_level [0:LEVELS];
++  logic [N-1:0] propagate_level [0:LEVELS];
++
++  assign half_sum = sum_row ^ carry_row;
++  assign generate_level[0] = sum_row & carry_row;
++  assign propagate_level[0] = half_sum;
++  for (genvar k = 1; k <= LEVELS; k++) begin : g_level
++    localparam int SPAN = 1 << (k - 1);
++    (* keep *) logic [N-1:0] g;
++    (* keep *) logic [N-1:0] p;
++    for (genvar i = 0; i < N; i++) begin : g_bit
++      if (i >= SPAN) begin : g_span
++        assign g[i] = generate_level[k-1][i] | (propagate_level[k-1][i] & generate_level[k-1][i-SPAN]);
++        assign p[i] = propagate_level[k-1][i] & propagate_level[k-1][i-SPAN];
++      end else begin : g_pass
++        assign g[i] = generate_level[k-1][i];
++        assign p[i] = propagate_level[k-1][i];
++      end
++    end
++    assign generate_level[k] = g;
++    assign propagate_level[k] = p;
++  end
++
++  logic [N-1:0] total;
++  assign total = half_sum ^ {generate_level[LEVELS][N-2:0], 1'b0};
++  assign increment = total[FRAC_W +: INC_W];
++endmodule
