@@ -193,7 +193,7 @@ copies-check:
 # steps after place fail without running when place fails, because make would
 # otherwise build the placement again for each of them. CI_FLOW_ENV is put
 # in the environment of the flow's stages only, never of signoff.
-CI_CHECKS = model compare-proof copies-check four-state function eco-function eco-early
+CI_CHECKS = model compare-proof copies-check four-state function eco-function eco-increment-check eco-early
 CI_FLOW = place early check-floorplan
 CI_STEPS = $(CI_CHECKS) $(CI_FLOW)
 CI_CHECK_THREADS ?= 4
@@ -237,6 +237,18 @@ eco-function:
 	$(MAKE) --no-print-directory eco-source BUILD=$(ECO_BUILD)
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco-function \
 	  -j $(THREADS)
+
+# The fifth patch's increment of a wire length of 2^14 or more against the
+# expression that it replaced, for every input (eco/top_increment_check.*).
+.PHONY: eco-increment-check
+eco-increment-check:
+	$(MAKE) --no-print-directory eco-source BUILD=$(ECO_BUILD)
+	rm -rf $(ECO_BUILD)/increment_check
+	verilator --cc --exe --build -j $(THREADS) -O2 -Wno-fatal --Mdir $(ECO_BUILD)/increment_check \
+	  --top-module top_increment_check $(ECO_BUILD)/src/rtl/txs_pkg.sv $(ECO_BUILD)/src/rtl/txs_tag_unit.sv \
+	  eco/top_increment_check.sv eco/top_increment_check.cpp -o check > $(ECO_BUILD)/increment_check.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/increment_check.log; exit 1; }
+	$(ECO_BUILD)/increment_check/check
 
 eco-early:
 	$(MAKE) --no-print-directory eco-synth BUILD=$(ECO_BUILD) THREADS=$(THREADS)

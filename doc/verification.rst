@@ -405,8 +405,17 @@ the two forms equal the third patch's. On it, ``make eco-function`` passed
 (lock 2 of 2, design 14 of 14, coverage 3 of 3, bench 16 of 16, mutants 2 of
 2 with one survivor, write-mask bit 47, the equivalent one below), and
 ``make eco-early`` passed its four checks (lock, exceptions, constrained,
-sdc). The fault trials below ran on the third patch and were not run again
-on the fourth. The ECO
+sdc). The fifth patch (commit 72e577d) forms the increment of a
+wire length of 2^14 or more, ``((2^14 + r) * w) >> 14``, in the module
+``txs_top_increment`` as a carry-save sum and a prefix adder with kept
+levels, for the front and the refill path. ``make eco-increment-check``
+compares the module with that expression for all 2^27 inputs (every ``r``
+below 64, every 21-bit weight) in Verilator: 134,217,728 inputs, none
+differ. On a copy of the module with one prefix term dropped (the
+propagate of each span taken from its own bit alone) the check failed with
+121,112,895 of the inputs differing. CI runs the check. The fault trials
+below ran on the third patch and were not run again on the fourth or
+fifth. The ECO
 level's full sign-off run, with the bench on the RTL and on both netlists,
 coverage and mutants, is recorded with its figures in the run table
 (Doorway-TXS runs).
