@@ -794,6 +794,16 @@ The ECO adds 149 flops:
   flows.
 
 The two multipliers keep their cells, and the selects sit at their outputs.
+The second product of each path, the increment of a wire length of 2^14 or
+more, ``((2^14 + r) * w) >> 14`` with ``r`` below 64, is the module
+``txs_top_increment``: the six partial products of ``r`` and the row
+``w << 14`` summed in four levels of full adders to two rows, and the two
+rows by a Kogge-Stone adder of six levels. The two rows and each adder
+level are kept wires, so that synthesis maps the adder level by level. In
+the fourth patch the product was one expression, and synthesis mapped its
+carry through 15 cells; the edit stage of that patch could not repair the
+refill's path into the lookahead entries past -50 ps on its merged
+parasitics.
 Each new cell starts at the mean place of the cells it shares nets with,
 and only new cells move when the placement is legalized. So the wire-length
 sums, the second multipliers and the selects land in the space kept free
@@ -823,6 +833,28 @@ and the stage's retry starts every pass again. This happened three times in
 run r14. The edit stage therefore also takes the wires off each net with a
 wire point on a worker edge inside one of its pins (36 nets on r14's edit),
 and the router connects them with the changed nets.
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The edit stage repairs the new cones twice. First on the placement
+estimate, in rounds (all moves, threshold swaps, sizing, all moves and
+sizing again). Then in three rounds on merged parasitics: each net that
+keeps its frozen wires and pins takes the frozen database's extracted
+parasitics, and each net without wires the global router's estimate
+(``eco/merge_spef.py``). On run r15's edit database the placement estimate
+read -65.9 ps and the merged parasitics -63.8 ps, but on the two worst paths
+(the overhead write enable and the refill's increment into the lookahead)
+the placement estimate read +17.2 and -32.5 ps, the merged parasitics -50.1
+and -50.0 ps, and the extraction after routing -101.8 and -92.1 ps. Over
+the changed nets the extracted capacitance is 1.06 times the global
+router's estimate, so the gap builds up stage by stage along paths of up
+to 24 new cells, and the merged rounds repair setup to a margin of 40 ps.
+Frozen cells stay locked in these rounds, except those that a round resizes
+to another layout, which are legalized with the new cells and lose the
+wires of their nets. A net that a repair changes takes the placement
+estimate until the next round's global route. The last merged parasitics
+are the ECO stage's ``route.spef``.
 
 Scan
 ~~~~

@@ -413,7 +413,10 @@ compares the module with that expression for all 2^27 inputs (every ``r``
 below 64, every 21-bit weight) in Verilator: 134,217,728 inputs, none
 differ. On a copy of the module with one prefix term dropped (the
 propagate of each span taken from its own bit alone) the check failed with
-121,112,895 of the inputs differing. CI runs the check. The fault trials
+121,112,895 of the inputs differing. CI runs the check. On the fifth patch
+``make eco-function`` passed again (lock, design, bench 16 of 16, coverage
+3 of 3, mutants 2 of 2 with the one equivalent survivor) and so did ``make
+eco-early`` (its four checks). The fault trials
 below ran on the third patch and were not run again on the fourth or
 fifth. The ECO
 level's full sign-off run, with the bench on the RTL and on both netlists,
