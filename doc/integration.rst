@@ -18,10 +18,11 @@ per-packet overhead added (specification, section "Per-packet overhead
 this page applies to both, except the figures measured on the frozen
 database. The frozen database is signed off by run r11, with setup at
 +2.1 ps at SS and hold at +0.8 ps at FF in both modes. The ECO database of
-run r15 is not signed off: setup misses by 101.8 ps at SS in ``func``, data
-slew reaches 0.370 ns on 28 pins and clock slew 64.3 ps at TT on 13 pins.
-Its views are written and hold those figures, so they serve floorplanning
-and pin checks at the top until the level passes sign-off.
+run r16 is not signed off: setup misses by 74.8 ps at SS in ``func`` on 29
+endpoints, hold by 5.5 ps at FF on 4, data slew reaches 0.391 ns on 18 pins
+and clock slew 107.0 ps at TT on 37 pins. Its views are written and hold
+those figures, so they serve floorplanning and pin checks at the top until
+the level passes sign-off.
 
 ==========  ==========================  ===============================================
 database    build folder                ``ID`` register (48 flows)

@@ -19,6 +19,7 @@ r12    744ed8c     ECO, stopped      -0.051 *   -0.9 *     n/a     n/a       n/a
 r13    744cc4e     ECO level, route  -0.902 *   n/a        n/a     n/a       n/a    n/a             r13_eco_overhead.rst
 r14    2d6ec92     ECO level, route  -0.010 *   -0.1 *     n/a     n/a       n/a    n/a             r14_eco_level.rst
 r15    1e17aee     ECO level, full   -0.102     -12.34     +0.002  n/a       0      12,486.7        r15_eco_level.rst
+r16    72e577d     ECO level, full   -0.075     -0.64      -0.005  n/a       0      12,488.6        r16_eco_level.rst
 =====  ==========  ================  =========  =========  ======  ========  =====  ==============  =============================
 
 Setup figures are at SS with 5% derates and the specified uncertainty, and
@@ -46,6 +47,8 @@ estimates on the placement estimate, and its router was stopped before it
 converged. r15 is its third run, the first with an ECO database:
 its figures are the full sign-off's on that database (``SIGNOFF FAIL``, with
 setup, data slew and clock slew missed), and its DRC figure the deck's
-judged markers. r01 used
+judged markers. r16 is its fourth run, on the fifth patch, with the edit
+stage's repairs on merged parasitics: its figures are the full sign-off's
+(``SIGNOFF FAIL``, with setup, hold, data slew and clock slew missed). r01 used
 the working tree just before its commit; r02 used that of its commit without
 the expiry change in the flow state unit.
