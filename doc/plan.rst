@@ -854,7 +854,10 @@ Frozen cells stay locked in these rounds, except those that a round resizes
 to another layout, which are legalized with the new cells and lose the
 wires of their nets. A net that a repair changes takes the placement
 estimate until the next round's global route. The last merged parasitics
-are the ECO stage's ``route.spef``.
+are the ECO stage's ``route.spef``. In run r16 they read +17.1 ps after
+the rounds, and the extraction after routing -74.8 ps: the worst endpoints,
+bit 21 of the lookahead entries, hang on a broadcast tree that the rounds
+built on estimated wires, and there the gap was about 90 ps.
 
 Scan
 ~~~~
@@ -866,7 +869,12 @@ new flops that already follow it. Among the frozen flops whose names are
 equally near, the sibling is the one whose clock leaf net has the fewest
 loads, new flops counted, and the new flop joins that leaf net. In run r15,
 where the first such flop was taken, six new flops joined one leaf net of
-25 loads and took its clock slew to 64.3 ps at TT, over the 60 ps limit. Every new flop is clocked by ``clk``, so
+25 loads and took its clock slew to 64.3 ps at TT, over the 60 ps limit.
+In run r16 the rule moved those six off that leaf, but five of the
+selector's new ``select_wire`` flops joined leaf net
+``clknet_leaf_30_clk_regs`` (29 loads), whose pins then read up to 107 ps
+at TT: the load count alone does not judge a leaf, and the rule is still
+open. Every new flop is clocked by ``clk``, so
 all 149 go to the seven core chains, and chain 7 on ``axi_clk`` keeps its 96
 flops. Each core chain grows by the new flops whose siblings it holds, and
 the chains are not balanced again. The netlist step of the ECO level writes the chain list with
