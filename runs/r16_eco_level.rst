@@ -228,6 +228,21 @@ cells at synthesis        76,966          79,919              80,064            
 router violations         0               0                   0                   0
 ========================  ==============  ==================  ==================  ==============
 
+Hand-off views and release bars
+-------------------------------
+
+``make handoff-views BUILD=build/doorway_txs_eco SIGNOFF_OUT=build/signoff-eco``
+wrote the views of this database: 13 of 13 sessions passed, and the SS setup
+report in them reads ``worst slack max -74.83``, as sign-off does.
+``signoff run signoff/doorway_txs_eco.toml -D build=build/doorway_txs_eco
+--release``::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL doorway_txs_eco (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults
+
+The release bars let nothing stay open, so the open clock-slew items fail
+there too.
+
 Next step
 ---------
 

@@ -20,9 +20,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 There are two levels. The frozen design (`doorway_txs`) is signed off. The
 per-packet overhead of the requirements' ECO item is a second level
 (`doorway_txs_eco`) on the frozen design's final database. Its routed
-database exists (run r15), but it is **not signed off**: sign-off's verdict
-on it is `SIGNOFF FAIL`, with setup, data slew and clock slew missed, and
-its state is in the section after the frozen design's table.
+database (run r16) is **not signed off**: sign-off's verdict on it is
+`SIGNOFF FAIL`, with setup, hold, data slew and clock slew missed, and its
+state is in the section after the frozen design's table.
 
 ### Frozen design
 
@@ -106,11 +106,16 @@ review findings E-1 to E-9 and R2-1 to R2-6 are in the design review. The
 RTL, testbench and model changes are patches in `eco/`, which
 `make eco-source` applies to a copy; the frozen files are unchanged.
 
-- Function: `signoff run signoff/doorway_txs_eco.toml --only
-  lock,design,bench` passes (lock 2, design 14, bench 16 of 16 items, on
-  the third patch), and CI runs the level's bench, coverage and mutants on
-  the patched copy and its early check on the patched netlist. The
-  testbench's runs and fault trials are in doc/verification.rst.
+- Function: on the fifth patch (commit 72e577d), `make eco-function`
+  passes (lock 2, design 14, bench 16 of 16, coverage 3 of 3, mutants 2 of
+  2 items, the one survivor equivalent) and so does `make eco-early` (its
+  four checks). The fifth patch forms the increment of a wire length of
+  2^14 or more as `txs_top_increment` (a carry-save sum and a prefix adder
+  with kept levels, in the patched copy of `txs_tag_unit.sv`), and `make
+  eco-increment-check` compares it with the expression that it replaced for
+  all 2^27 inputs. CI runs the level's bench, coverage and mutants, that
+  check and the early check. The testbench's runs and fault trials are in
+  doc/verification.rst.
 - Netlist edit: `eco/eco_netlist.py` copies the changed registers' cones of
   the patched synthesis into the frozen final database and synthesis
   netlist. Sign-off's `rtl` check found the edit of commit f2aec0a wrong at
@@ -122,65 +127,74 @@ RTL, testbench and model changes are patches in `eco/`, which
   and the two starts stopped before r14 (see its record) used the edit
   without them.
 - Physical: `eco/edit.tcl` places the new cells, repairs setup in rounds on
-  the placement estimate and takes the wires off every changed net, and
-  `eco/boundary_contacts.py` also takes them off each net whose frozen wire
-  has a point on a detailed-route worker edge inside a pin (36 nets); such
-  wires had stopped run r14's router three times with DRT-1231. The frozen
-  flow's ECO stage then repairs again and routes them in one router run.
-- Run r15 (commit 1e17aee, [runs/r15_eco_level.rst](runs/r15_eco_level.rst),
-  picture `runs/r15_final.png`): 3,316 cells added and 285 removed by the
-  edit, 373 added by its repairs; the router ran without a stop and reached
-  0 violations after 10 passes (1 h 38 min at 12 threads, 38.2 GB). The full
-  sign-off run on the ECO database (`make signoff-eco THREADS=12
-  SIGNOFF_ARGS=--record`) gives `SIGNOFF FAIL doorway_txs_eco (not signed
-  off): 26 passed; failed: slack, clocks, electrical`. Its misses, each in
-  `signoff/pending`: setup at SS in func, -101.8 ps on 476 endpoints (the
-  overhead register's cross-clock write path and the refill's select into
-  every flow's lookahead entry); data slew at SS, 0.370 ns against 0.32 ns
-  on 28 pins, most of them new cells'; clock slew at TT, 64.3 ps against 60 ps on 13
-  pins. Every repair of the level ran on the placement estimate, which read
-  -10 ps. `frozen` (ports, pins, pin order, outline), `rtl`, `equiv`,
-  `gatesim`, `lvs`, `drc`, `routing`, `ir` and `bench` pass, and so do the
-  project's own scripts: unmoved share 99.45% (at least 97%; 147 cells
-  moved, 285 removed), SLVT share 19.69%, clk insertion 337.8 ps at SS with
-  56.9 ps skew, chains and scan flush. The hand-off views of this database were written
-  (`make handoff-views BUILD=build/doorway_txs_eco
-  SIGNOFF_OUT=build/signoff-eco`, from r15's build): 13 of 13 sessions
-  passed, and their SS setup report reads -101.82 ps as sign-off does, so
-  they serve floorplanning and pin checks at the top, not timing sign-off.
-  The release bars on the same database (`signoff run
-  signoff/doorway_txs_eco.toml --release`) give `SIGNOFF FAIL doorway_txs_eco
-  (not signed off): 27 passed; failed: slack, clocks, electrical`: the
-  record check passes (18 of 18 figures within tolerance), and the five
-  open items fail there, since the release bars allow nothing open.
-- Open: closing the ECO level. The frozen flow's ECO stage, whose repairs
-  work on extracted parasitics, was tried on this database without routing
-  and left -50 ps and seven slew violations (r15's record), so the edit
-  stage's own repairs must first see routed wire lengths (a global-route
-  estimate of the changed nets), and the two worst path groups may need
-  closer placement or a change to the patch. Then the ECO level's sign-off
-  again, and release 1.0. Runs r13 (commit 744cc4e) and r14 (commit 2d6ec92)
-  were stopped in
-  their routers ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst),
+  the placement estimate, takes the wires off every changed net, and then
+  repairs in three more rounds on merged parasitics: the frozen database's
+  extraction for every net that keeps its wires and the global route's
+  estimate for every other net (`eco/merge_spef.py`), to a 40 ps setup
+  margin (plan, section "Timing of the change"). `eco/boundary_contacts.py`
+  also takes the wires off each net whose frozen wire has a point on a
+  detailed-route worker edge inside a pin (36 nets); such wires had stopped
+  run r14's router three times with DRT-1231. The frozen flow's ECO stage
+  then repairs again on the merged parasitics and routes every net without
+  wires in one router run.
+- Run r15 (commit 1e17aee, [runs/r15_eco_level.rst](runs/r15_eco_level.rst)),
+  the third patch with every repair on the placement estimate: `SIGNOFF
+  FAIL`, setup -101.8 ps on 476 endpoints, data slew 0.370 ns on 28 pins,
+  clock slew 64.3 ps at TT on 13 pins.
+- Run r16 (commit 72e577d, [runs/r16_eco_level.rst](runs/r16_eco_level.rst),
+  picture `runs/r16_final.png`), the fifth patch with the edit stage's
+  rounds on merged parasitics: 3,456 cells added and 300 removed by the
+  edit, 478 added by its repairs; +17.1 ps on the merged parasitics before
+  routing; the router reached 0 violations after 12 passes (2 h 23 min at
+  12 threads, 38.0 GB). `make signoff-eco THREADS=12 SIGNOFF_ARGS=--record`
+  gives `SIGNOFF FAIL doorway_txs_eco (not signed off): 26 passed; failed:
+  slack, electrical; open: clocks`. Its misses, each in `signoff/pending`:
+  setup at SS, -74.8 ps on 29 endpoints (TNS -0.64 ns; bit 21 of the
+  lookahead entries, whose broadcast tree is new); hold at FF, -5.5 ps on 4
+  new flops; data slew 0.391 ns at SS on 18 pins (12 of them the loads of
+  one frozen net that was routed again); clock slew 107.0 ps at TT on 37
+  pins (new selector flops on one leaf). `frozen`, `rtl`, `equiv`,
+  `gatesim`, `lvs`, `drc`, `routing`, `ir`, `power`, `bench`, `coverage`
+  and `mutants` pass. The project's
+  own scripts pass: unmoved share 99.45% (at least 97%; 129 cells moved,
+  300 removed), SLVT share 19.47%, clk insertion 343.7 ps at SS with
+  62.4 ps skew, chains and scan flush.
+  The hand-off views of this database (`make handoff-views
+  BUILD=build/doorway_txs_eco SIGNOFF_OUT=build/signoff-eco`) were
+  written: 13 of 13 sessions passed, and their SS setup report reads
+  -74.83 ps as sign-off does, so they serve floorplanning and pin checks at
+  the top, not timing sign-off. The release bars on the same database
+  (`signoff run signoff/doorway_txs_eco.toml -D build=build/doorway_txs_eco
+  --release`) give `SIGNOFF FAIL doorway_txs_eco (not signed off): 27
+  passed; failed: slack, clocks, electrical`: the record check passes (18
+  of 18 figures within tolerance), and the open items fail there, since the
+  release bars allow nothing open.
+- Open: closing the ECO level. The misses of r16 are few and local, so the
+  next step is a repair pass on its routed database (threshold swaps and
+  sizing on the extracted parasitics, hold buffers, the one frozen net's
+  driver, the selector flops' clock leaves) and a router run on those nets
+  only; then the level's sign-off again, and release 1.0. Runs r13 and r14
+  were stopped in their routers
+  ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst),
   [runs/r14_eco_level.rst](runs/r14_eco_level.rst)).
 
-The ECO level's targets against run r15 (the build of commit 1e17aee, full
+The ECO level's targets against run r16 (the build of commit 72e577d, full
 sign-off run and own scripts):
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, func and shift | 0 ps | -101.8 ps in func (476 endpoints), shift passes | r15, 1e17aee, **miss** |
-| hold at FF, func and shift | 0 ps | +2.4 ps | r15, 1e17aee |
-| data slew | 0.32 ns | 0.370 ns on 28 pins at SS | r15, 1e17aee, **miss** |
-| clock slew at register pins | 60 ps at TT | 64.3 ps on 13 pins | r15, 1e17aee, **miss** |
-| clock insertion, clk / axi_clk | 350 ps / 420 ps | 337.8 ps / 311.4 ps at SS | r15, 1e17aee |
-| clock skew | 80 ps | 56.9 ps at SS, 54.2 ps at FF (clk); 4.0 ps (axi_clk) | r15, 1e17aee |
-| standard cells unmoved | at least 97% | 99.45% | r15, 1e17aee |
-| SLVT share | at most 28% of cells | 19.69% | r15, 1e17aee |
-| static IR drop | 3% | 2.73% | r15, 1e17aee |
-| outline, pins, pin order | as the frozen design | kept (sign-off's `frozen` check) | r15, 1e17aee |
-| router violations, DRC, LVS | 0, sign-off | 0, pass, pass | r15, 1e17aee |
-| dequeue / enqueue cycles per descriptor, idle latency | 2.0 / 2.0 / 12 cycles | 2.0 / 2.0 / 10 | r15, 1e17aee |
+| setup at SS, func and shift | 0 ps | -74.8 ps in func (29 endpoints), shift passes | r16, 72e577d, **miss** |
+| hold at FF, func and shift | 0 ps | -5.5 ps (4 endpoints) | r16, 72e577d, **miss** |
+| data slew | 0.32 ns | 0.391 ns on 18 pins at SS (12 at TT and FF) | r16, 72e577d, **miss** |
+| clock slew at register pins | 60 ps at TT | 107.0 ps on 37 pins | r16, 72e577d, **miss** |
+| clock insertion, clk / axi_clk | 350 ps / 420 ps | 343.7 ps / 311.1 ps at SS | r16, 72e577d |
+| clock skew | 80 ps | 62.4 ps at SS, 53.9 ps at FF (clk); 3.9 ps (axi_clk) | r16, 72e577d |
+| standard cells unmoved | at least 97% | 99.45% | r16, 72e577d |
+| SLVT share | at most 28% of cells | 19.47% | r16, 72e577d |
+| static IR drop | 3% | 2.73% | r16, 72e577d |
+| outline, pins, pin order | as the frozen design | kept (sign-off's `frozen` check) | r16, 72e577d |
+| router violations, DRC, LVS | 0, sign-off | 0, pass, pass | r16, 72e577d |
+| dequeue / enqueue cycles per descriptor, idle latency | 2.0 / 2.0 / 12 cycles | 2.0 / 2.0 / 10 | r16, 72e577d |
 
 FLOWS is 48: the first synthesis at 64 flows gave 90,031 cells, so the sizing
 rule takes the low end of the accepted range (run r01). The planned size is
