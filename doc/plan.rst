@@ -857,7 +857,7 @@ estimate until the next round's global route. The last merged parasitics
 are the ECO stage's ``route.spef``. In run r16 they read +17.1 ps after
 the rounds, and the extraction after routing -74.8 ps: the worst endpoints,
 bit 21 of the lookahead entries, hang on a broadcast tree that the rounds
-built on estimated wires, and there the gap was about 90 ps.
+built on estimated wires, and there the gap was at least 90 ps.
 
 Scan
 ~~~~

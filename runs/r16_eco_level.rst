@@ -141,7 +141,8 @@ of L2 and L1 in flows 11 to 36 (-70 to -10 ps): bit 21 is new in every
 flow, its value is constant in the frozen netlist, so its broadcast from
 the select to 96 new flops is a buffer tree that the edit's repairs built,
 and its wires were estimates until routing. The merged parasitics read this
-database 90 ps faster than its extraction on these endpoints, against 45 to
+database at least 90 ps faster than its extraction on these endpoints (its worst
+slack over the whole design was +17.1 ps), against 45 to
 50 ps on r15's worst paths.
 
 Data slew: twelve pins of net ``net9259`` read 0.39 to 0.40 ns (limit
