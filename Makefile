@@ -284,7 +284,7 @@ scan-flush-self-test:
 # The clock tree is measured at both corners, one corner a session, and both
 # reports are written before the target fails.
 CLOCK_TREE_DB ?= $(BUILD)/final.odb
-CLOCK_TREE_SPEF ?= $(BUILD)/eco.spef
+CLOCK_TREE_SPEF ?= $(FINAL_SPEF)
 .PHONY: clock-tree slvt-share utilization
 clock-tree:
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -349,7 +349,7 @@ ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.mem)) 
 ECO_NETLIST_FILES = eco/eco_netlist.py eco/points.txt eco/dump_netlist.tcl eco/synth_netlist.tcl $(SETUP)
 ECO_DUMP = $(STAGE_ENV) $(OPENROAD) eco/dump_netlist.tcl
 
-.PHONY: eco-level eco-source eco-synth eco-netlist eco-edit eco-repair eco-finish eco-gds
+.PHONY: eco-level eco-source eco-synth eco-netlist eco-edit eco-repair eco-post eco-finish eco-gds
 eco-level:
 	$(MAKE) --no-print-directory eco-gds BUILD=$(ECO_BUILD) FROZEN=$(BUILD) THREADS=$(ECO_THREADS)
 
@@ -391,9 +391,26 @@ eco-repair: eco-edit
 	$(call stage,eco,$(BUILD)/eco.odb,$(BUILD)/route.odb $(BUILD)/route.spef $(SETUP) flow/eco.tcl constraints/func.sdc,$(THREADS),\
 	  $(STAGE_ENV) $(OPENROAD) flow/eco.tcl)
 
-eco-finish: eco-repair
-	$(call stage,finish,$(BUILD)/final.odb,$(BUILD)/eco.odb $(SETUP) flow/finish.tcl,$(THREADS),\
-	  $(STAGE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl)
+# The repairs that the ECO stage's extraction calls for, on its routed
+# database, in a folder of their own (eco/post_route.tcl): new flops on the
+# clock leaf nearest them, slew, setup and hold on the extracted wires, and
+# the changed nets routed among the wires that stay.
+ECO_POST = $(BUILD)/post
+eco-post: eco-repair
+	$(call stage,post,$(ECO_POST)/eco.spef,$(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/edit_layout.tcl eco/post_route.tcl \
+	  eco/merge_spef.py $(SETUP) constraints/func.sdc,$(THREADS),\
+	  mkdir -p $(ECO_POST)/reports && \
+	  $(STAGE_ENV) BUILD_DIR=$(ECO_POST) START_DB=$(BUILD)/eco.odb START_SPEF=$(BUILD)/eco.spef \
+	    EDIT_TCL=$(BUILD)/edit_layout.tcl $(OPENROAD) eco/post_route.tcl)
+
+# The frozen flow's finish stage runs in that folder; its database, views and
+# reports, and the last extraction as final.spef, are copied to the level's.
+eco-finish: eco-post
+	$(call stage,finish,$(BUILD)/final.odb,$(ECO_POST)/eco.odb $(ECO_POST)/eco.spef $(SETUP) flow/finish.tcl,$(THREADS),\
+	  $(STAGE_ENV) BUILD_DIR=$(ECO_POST) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl && \
+	  cp $(ECO_POST)/final.odb $(ECO_POST)/final.def $(ECO_POST)/final.v $(BUILD)/ && \
+	  cp $(ECO_POST)/eco.spef $(BUILD)/final.spef && \
+	  cp $(ECO_POST)/reports/final_cells.txt $(ECO_POST)/reports/final.png $(BUILD)/reports/)
 
 eco-gds: eco-finish
 	$(call stage,gds,$(BUILD)/final.gds,$(BUILD)/final.def flow/stream_gds.py,$(GDS_ALLOW_EMPTY),\
@@ -407,6 +424,10 @@ eco-gds: eco-finish
 # whose database starts from the frozen one. Every step runs, and the summary
 # line counts them.
 SIGNOFF_OUT ?= build/signoff
+# The final database's extraction: eco.spef of the frozen flow's ECO stage,
+# or final.spef where the ECO level's finish stage wrote one (that of its
+# post-route repairs).
+FINAL_SPEF ?= $(if $(wildcard $(BUILD)/final.spef),$(BUILD)/final.spef,$(BUILD)/eco.spef)
 ECO_SIGNOFF_OUT ?= build/signoff-eco
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_ARGS ?=
@@ -468,7 +489,7 @@ handoff-views:
 	  log=$(BUILD)/logs/handoff-$$session-$$(date +%Y%m%d-%H%M%S).log; \
 	  start=$$(date +%s); \
 	  if $(STAGE_ENV) SESSION=$$session HANDOFF=$(HANDOFF) DESIGN=$(DESIGN) DB=$(BUILD)/final.odb GDS=$(BUILD)/final.gds \
-	       NETLIST=$(BUILD)/final.v SPEF=$(BUILD)/eco.spef IR=$(SIGNOFF_OUT)/ir \
+	       NETLIST=$(BUILD)/final.v SPEF=$(FINAL_SPEF) IR=$(SIGNOFF_OUT)/ir \
 	       $(OPENROAD) scripts/handoff.tcl 2>&1 | tee $$log \
 	     && ! grep -E '^\[WARNING STA-[0-9]+\] .*not found' $$log; then \
 	    result=passed; passed=$$((passed + 1)); \
