@@ -187,16 +187,20 @@ copies-check:
 
 # CI
 # The flow to the placed database runs beside the checks that need no layout,
-# the flow with THREADS and the checks with CI_CHECK_THREADS, so a run uses at
-# most the sum of the two. Each step writes its own log, which is printed
+# in two lanes: the frozen design's checks, and the ECO level's (which share
+# its patched copy, so they run one after another). The flow runs with
+# THREADS and each lane of checks with CI_CHECK_THREADS, so a run uses at
+# most THREADS and twice CI_CHECK_THREADS. Each step writes its own log, which is printed
 # when the step ends. Every step runs, and the summary line counts them. The
 # steps after place fail without running when place fails, because make would
 # otherwise build the placement again for each of them. CI_FLOW_ENV is put
 # in the environment of the flow's stages only, never of signoff.
-CI_CHECKS = model compare-proof copies-check four-state function eco-function eco-increment-check eco-early
+CI_CHECKS_FROZEN = model compare-proof copies-check four-state function
+CI_CHECKS_ECO = eco-function eco-increment-check eco-early
+CI_CHECKS = $(CI_CHECKS_FROZEN) $(CI_CHECKS_ECO)
 CI_FLOW = place early check-floorplan
 CI_STEPS = $(CI_CHECKS) $(CI_FLOW)
-CI_CHECK_THREADS ?= 4
+CI_CHECK_THREADS ?= 3
 CI_FLOW_ENV ?=
 CI_LOGS = $(BUILD)/logs/ci
 ci:
@@ -214,7 +218,8 @@ ci:
 	  { echo "ci: $$step"; cat $(CI_LOGS)/$$step.log; \
 	    echo "ci: $$step $$result after $$(( $$(date +%s) - begun )) s"; } | flock $(CI_LOGS)/print.lock cat; \
 	}; \
-	{ for step in $(CI_CHECKS); do run_step $$step $(CI_CHECK_THREADS); done; } & \
+	{ for step in $(CI_CHECKS_FROZEN); do run_step $$step $(CI_CHECK_THREADS); done; } & \
+	{ for step in $(CI_CHECKS_ECO); do run_step $$step $(CI_CHECK_THREADS); done; } & \
 	{ run_step place $(THREADS) "" "$(CI_FLOW_ENV)"; for step in $(filter-out place,$(CI_FLOW)); do run_step $$step $(THREADS) place; done; } & \
 	wait; \
 	passed=0; failed=0; \
