@@ -859,6 +859,51 @@ the rounds, and the extraction after routing -74.8 ps: the worst endpoints,
 bit 21 of the lookahead entries, hang on a broadcast tree that the rounds
 built on estimated wires, and there the gap was at least 90 ps.
 
+Repairs on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO level's own stage after its ECO stage (``make eco-post``,
+``eco/post_route.tcl``, in the level's folder ``post``) reads the ECO
+stage's routed database with its extraction and mends what the extraction
+shows, so that no repair rests on estimated wires alone:
+
+- Clock leaves. A new flop counts as placed on its leaf when a frozen load
+  of that leaf lies within 10 um of it. Any other new flop moves to the leaf
+  of the same tree with the nearest frozen load within 10 um that holds
+  fewer loads than the most that any leaf of the tree holds in the frozen
+  design. The rest are grouped (within 30 um of the group's first flop by
+  name, no more flops than that most) and each group gets a leaf of its
+  own: a buffer of the same cell as the leaf driver nearest the group's
+  centre, placed at that centre and driven from that driver's input net, so
+  that its flops see the latency of a leaf one level down like their
+  neighbours. Every leaf that keeps new flops is then read on the merged
+  parasitics (below), and where one of its pins reads more than 55 ps at
+  SS (the limit is 60 ps at TT; on run r16's tree a pin read 3% to 40%
+  more at SS than at TT), its new flops move to new leaves as well. The moves are listed in
+  ``post/reports/post_clock_leaves.txt``.
+- Three rounds of repairs on merged parasitics, as in the edit stage: each
+  net that keeps its wires and pins takes the extraction, each other net
+  the global router's estimate. Slew and capacitance are repaired within
+  10% of their limits, setup to a margin of 15 ps (every move allowed),
+  hold to a margin of 5 ps with scan enable free and the hold delay
+  cells allowed, and slew and capacitance once more, since the setup
+  repair's upsized loads can push a wired net over its slew limit. Frozen
+  cells stay locked in legalization, except those resized to another
+  layout.
+- Every net whose pins changed loses its wires; the global router gives it
+  guides and the detailed router connects it among the wires that stay
+  (with the DRT-1231 retry of the frozen flow's ECO stage). The result is
+  extracted again and becomes the finish stage's input; the finish stage
+  of the frozen flow runs in the same folder, and its database, views and
+  the last extraction (``final.spef``) are copied to the level's folder.
+
+In run r17 the stage took r16's extracted -74.8 ps setup and -5.5 ps hold
+to +5.3 and +3.9 ps, with 29 cells added, 15 resized to another layout and
+107 nets routed again; data slew passes. Clock slew at TT stays over the
+limit on 9 frozen flops (67.25 ps): seven on a gated clock net of the
+selector that lost its frozen wires in the edit stage, two on a leaf whose
+driver's input net was routed again when a new leaf joined it.
+
 Scan
 ~~~~
 
@@ -873,8 +918,11 @@ where the first such flop was taken, six new flops joined one leaf net of
 In run r16 the rule moved those six off that leaf, but five of the
 selector's new ``select_wire`` flops joined leaf net
 ``clknet_leaf_30_clk_regs`` (29 loads), whose pins then read up to 107 ps
-at TT: the load count alone does not judge a leaf, and the rule is still
-open. Every new flop is clocked by ``clk``, so
+at TT: the load count alone does not judge a leaf. The netlist edit keeps
+this rule, and the ECO level's repairs on the routed database (section
+"Repairs on the routed database") then move each new flop that lies more
+than 10 um from every frozen load of its leaf to a nearer leaf or to a
+new leaf of its own. Every new flop is clocked by ``clk``, so
 all 149 go to the seven core chains, and chain 7 on ``axi_clk`` keeps its 96
 flops. Each core chain grows by the new flops whose siblings it holds, and
 the chains are not balanced again. The netlist step of the ECO level writes the chain list with

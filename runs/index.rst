@@ -20,6 +20,7 @@ r13    744cc4e     ECO level, route  -0.902 *   n/a        n/a     n/a       n/a
 r14    2d6ec92     ECO level, route  -0.010 *   -0.1 *     n/a     n/a       n/a    n/a             r14_eco_level.rst
 r15    1e17aee     ECO level, full   -0.102     -12.34     +0.002  n/a       0      12,486.7        r15_eco_level.rst
 r16    72e577d     ECO level, full   -0.075     -0.64      -0.005  n/a       0      12,488.6        r16_eco_level.rst
+r17    7103ce2     ECO level, full   +0.005     0.00       +0.004  n/a       0      12,493.1        r17_eco_post.rst
 =====  ==========  ================  =========  =========  ======  ========  =====  ==============  =============================
 
 Setup figures are at SS with 5% derates and the specified uncertainty, and
@@ -49,6 +50,9 @@ its figures are the full sign-off's on that database (``SIGNOFF FAIL``, with
 setup, data slew and clock slew missed), and its DRC figure the deck's
 judged markers. r16 is its fourth run, on the fifth patch, with the edit
 stage's repairs on merged parasitics: its figures are the full sign-off's
-(``SIGNOFF FAIL``, with setup, hold, data slew and clock slew missed). r01 used
+(``SIGNOFF FAIL``, with setup, hold, data slew and clock slew missed). r17
+is its fifth, r16's stages with the level's own repairs on r16's routed
+database after them: its figures are the full sign-off's (``SIGNOFF OPEN``,
+clock slew at TT open on 9 pins). r01 used
 the working tree just before its commit; r02 used that of its commit without
 the expiry change in the flow state unit.
