@@ -20,9 +20,12 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 There are two levels. The frozen design (`doorway_txs`) is signed off. The
 per-packet overhead of the requirements' ECO item is a second level
 (`doorway_txs_eco`) on the frozen design's final database. Its routed
-database (run r16) is **not signed off**: sign-off's verdict on it is
-`SIGNOFF FAIL`, with setup, hold, data slew and clock slew missed, and its
-state is in the section after the frozen design's table.
+database (run r17) is **not signed off**: sign-off's verdict on it is
+`SIGNOFF OPEN doorway_txs_eco (not signed off): 28 passed; open: clocks`.
+Setup, hold and data slew pass; clock slew at TT misses on 9 of 12,964
+register clock pins (67.3 ps against 60 ps), listed in `signoff/pending`.
+Its state is in the section after the frozen design's table. Release 1.0
+(doc/release.rst) hands over both databases with that miss listed.
 
 ### Frozen design
 
@@ -136,7 +139,12 @@ RTL, testbench and model changes are patches in `eco/`, which
   detailed-route worker edge inside a pin (36 nets); such wires had stopped
   run r14's router three times with DRT-1231. The frozen flow's ECO stage
   then repairs again on the merged parasitics and routes every net without
-  wires in one router run.
+  wires in one router run. Last, `eco/post_route.tcl` (`make eco-post`)
+  reads that routed database with its extraction, moves new flops that
+  lie away from their leaf's frozen loads to nearer or new clock leaves,
+  repairs slew, setup and hold on merged parasitics, routes the nets it
+  changed among the wires that stay, and extracts again (plan, section
+  "Repairs on the routed database").
 - Run r15 (commit 1e17aee, [runs/r15_eco_level.rst](runs/r15_eco_level.rst)),
   the third patch with every repair on the placement estimate: `SIGNOFF
   FAIL`, setup -101.8 ps on 476 endpoints, data slew 0.370 ns on 28 pins,
@@ -169,32 +177,64 @@ RTL, testbench and model changes are patches in `eco/`, which
   passed; failed: slack, clocks, electrical`: the record check passes (18
   of 18 figures within tolerance), and the open items fail there, since the
   release bars allow nothing open.
-- Open: closing the ECO level. The misses of r16 are few and local, so the
-  next step is a repair pass on its routed database (threshold swaps and
-  sizing on the extracted parasitics, hold buffers, the one frozen net's
-  driver, the selector flops' clock leaves) and a router run on those nets
-  only; then the level's sign-off again, and release 1.0. Runs r13 and r14
-  were stopped in their routers
+- Run r17 (commit 7103ce2, [runs/r17_eco_post.rst](runs/r17_eco_post.rst),
+  picture `runs/r17_final.png`): the level's own repairs on r16's routed
+  database (`make eco-post`, `eco/post_route.tcl`; plan, section "Repairs
+  on the routed database"). It moved 27 new flops to 4 new clock leaves
+  and 3 to nearer leaves, repaired slew, setup (15 ps margin) and hold
+  (5 ps) in three rounds on merged parasitics (r16's extraction for every
+  net that keeps its wires), sized up the one driver that the resizer left
+  over the slew limit, and routed the 107 changed nets among the wires
+  that stay (0 violations after 8 passes, 1 h 38 min at 12 threads, 39.5 GB).
+  `make signoff-eco THREADS=12 SIGNOFF_ARGS=--record` gives `SIGNOFF OPEN
+  doorway_txs_eco (not signed off): 28 passed; open: clocks`: setup at SS
+  +5.3 ps and hold at FF +3.9 ps in both modes, data slew and capacitance
+  pass at every corner, and `frozen`, `rtl`, `equiv`, `gatesim`, `lvs`,
+  `drc`, `routing`, `ir`, `power`, `bench`, `coverage` and `mutants` pass.
+  The one open item is clock slew at TT: 67.25 ps on 9 of 12,964 register
+  clock pins (r16: 107.0 ps on 37), none of them a new flop: 7 on the
+  selector's gated bypass clock net, a frozen net that the edit stage left
+  without its wires, and 2 on a leaf whose driver's input net was routed
+  again when a new leaf joined it. The project's own
+  scripts pass (9 of 9): unmoved share 99.45% (130 moved, 300 removed),
+  SLVT share 19.48%, clk insertion 342.0 ps at SS with 61.4 ps skew (66.8 ps
+  at FF), chains and scan flush.
+  The hand-off views of this database (`make handoff-views
+  BUILD=build/doorway_txs_eco SIGNOFF_OUT=build/signoff-eco THREADS=4`,
+  SPEF from `final.spef`): 13 of 13 sessions passed, with SS setup
+  +5.26 ps and FF hold +3.90 ps in func, as sign-off gives.
+  The release bars on the same database (`signoff run
+  signoff/doorway_txs_eco.toml -D build=build/doorway_txs_eco --release`)
+  give `SIGNOFF FAIL doorway_txs_eco (not signed off): 29 passed; failed:
+  clocks`: the record check passes (18 of 18 figures within tolerance),
+  and the open clock-slew item fails there, since the release bars allow
+  nothing open.
+- Open: the clock slew of r17 (three different rules for the new flops'
+  clock leaves have missed it: r15's first sibling, r16's lightest leaf,
+  r17's repairs on the routed database; what is left lies on frozen flops
+  whose clock nets the ECO routed again, see the record), and a full `make
+  signoff` of the release commit from a clean checkout. Runs r13 and r14 were stopped in their routers
   ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst),
   [runs/r14_eco_level.rst](runs/r14_eco_level.rst)).
 
-The ECO level's targets against run r16 (the build of commit 72e577d, full
+The ECO level's targets against run r17 (the build of commit 7103ce2, full
 sign-off run and own scripts):
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, func and shift | 0 ps | -74.8 ps in func (29 endpoints), shift passes | r16, 72e577d, **miss** |
-| hold at FF, func and shift | 0 ps | -5.5 ps (4 endpoints) | r16, 72e577d, **miss** |
-| data slew | 0.32 ns | 0.391 ns on 18 pins at SS (12 at TT and FF) | r16, 72e577d, **miss** |
-| clock slew at register pins | 60 ps at TT | 107.0 ps on 37 pins | r16, 72e577d, **miss** |
-| clock insertion, clk / axi_clk | 350 ps / 420 ps | 343.7 ps / 311.1 ps at SS | r16, 72e577d |
-| clock skew | 80 ps | 62.4 ps at SS, 53.9 ps at FF (clk); 3.9 ps (axi_clk) | r16, 72e577d |
-| standard cells unmoved | at least 97% | 99.45% | r16, 72e577d |
-| SLVT share | at most 28% of cells | 19.47% | r16, 72e577d |
-| static IR drop | 3% | 2.73% | r16, 72e577d |
-| outline, pins, pin order | as the frozen design | kept (sign-off's `frozen` check) | r16, 72e577d |
-| router violations, DRC, LVS | 0, sign-off | 0, pass, pass | r16, 72e577d |
-| dequeue / enqueue cycles per descriptor, idle latency | 2.0 / 2.0 / 12 cycles | 2.0 / 2.0 / 10 | r16, 72e577d |
+| setup at SS, func and shift | 0 ps | +5.3 ps | r17, 7103ce2 |
+| hold at FF, func and shift | 0 ps | +3.9 ps | r17, 7103ce2 |
+| data slew and capacitance | 0.32 ns | pass at every corner | r17, 7103ce2 |
+| clock slew at register pins | 60 ps at TT | 67.25 ps on 9 pins | r17, 7103ce2, **miss** |
+| clock insertion, clk / axi_clk | 350 ps / 420 ps | 342.0 ps / 311.4 ps at SS | r17, 7103ce2 |
+| clock skew | 80 ps | 61.4 ps at SS, 66.8 ps at FF (clk); 3.8 ps (axi_clk) | r17, 7103ce2 |
+| standard cells unmoved | at least 97% | 99.45% | r17, 7103ce2 |
+| SLVT share | at most 28% of cells | 19.48% | r17, 7103ce2 |
+| static IR drop | 3% | 2.73% (17.2 mV) | r17, 7103ce2 |
+| power (workload, SS) | no limit | 88.7 mW | r17, 7103ce2 |
+| outline, pins, pin order | as the frozen design | kept (sign-off's `frozen` check) | r17, 7103ce2 |
+| router violations, DRC, LVS | 0, sign-off | 0, pass, pass | r17, 7103ce2 |
+| dequeue / enqueue cycles per descriptor, idle latency | 2.0 / 2.0 / 12 cycles | 2.0 / 2.0 / 10 | r17, 7103ce2 |
 
 FLOWS is 48: the first synthesis at 64 flows gave 90,031 cells, so the sizing
 rule takes the low end of the accepted range (run r01). The planned size is
@@ -234,14 +274,15 @@ flow's stages. Only the ASAP7 kit is used.
 
 ## Commands
 
-The test command is `make ci` (what `.ci/run` runs). It runs two lanes side
-by side: the flow to a placed database with `THREADS` (8 in `.ci/run`, with
-jemalloc preloaded for the flow's stages), then `signoff run --early` on it
-and the floorplan and scan flop check; and, with `CI_CHECK_THREADS` (4), the
+The test command is `make ci` (what `.ci/run` runs). It runs three lanes
+side by side: the flow to a placed database with `THREADS` (8 in `.ci/run`,
+with jemalloc preloaded for the flow's stages), then `signoff run --early` on
+it and the floorplan and scan flop check; with `CI_CHECK_THREADS` (3), the
 model checks, the proof of the tag compare, the check of the selector's tag
-copies, the four-state reset simulation,
-`signoff run signoff/doorway_txs.toml --only lock,design,bench,coverage,mutants`,
-the same for the ECO level on its patched copy, and the ECO level's
+copies, the four-state reset simulation and
+`signoff run signoff/doorway_txs.toml --only lock,design,bench,coverage,mutants`;
+and, also with `CI_CHECK_THREADS`, the same `signoff run` for the ECO level
+on its patched copy, the check of its increment adder, and its
 `signoff run --early` on its patched netlist. Each step's log is printed when
 it ends, and the run ends with a line `N passed, N failed`. With 11 threads
 for the flow, CI took 1,236 s and 1,307 s on the landings of commits 8542d0f
@@ -251,7 +292,13 @@ stage's parallel loops waited on cores that the checks' tools held (one
 comparison, not measured further). From a clean clone of commit
 e3128dc with an empty HOME and 8 threads for the flow, `.ci/run` passed 10
 of 10 steps in 1,046 s (17 min 26 s; place step 956 s, of which the place
-stage 706 s against 981 s before).
+stage 706 s against 981 s before). The landing of commit 0e74c14, with the
+ECO level's checks added to the one lane of checks (about 1,050 s of steps
+there), took 1,440 s; those checks now run in a lane of their own. A clean
+clone of commit 1dd0be2 with an empty HOME passed every step of `.ci/run`
+but one that was stopped from outside (eco-function, which then passed
+alone in the same clone), while the machine also ran a sign-off, so its
+time (1,481 s) says nothing about the aim.
 
 `make signoff` builds every result from a clean checkout to GDS, runs the full
 `signoff run` on it and then the project's own scripts, then builds the ECO
@@ -281,7 +328,7 @@ stages; a run repeats exactly only at the same counts.
 | `make clock-tree` | insertion delay and skew of both clocks at SS and FF |
 | `make slvt-share`, `utilization` | the SLVT share of the cells and the utilization against the floorplan |
 | `make signoff` | all of the above from the final database, with the full sign-off run |
-| `make eco-level` | the ECO level in `build/doorway_txs_eco`: patched copy (`eco-source`), its synthesis (`eco-synth`), the netlist edit (`eco-netlist`), placement and setup repair of the new cells with the changed nets' wires taken off, and those of nets with a frozen wire point on a router worker's edge inside a pin (`eco-edit`), then the frozen flow's ECO stage (repair and routing of the changed nets), finish and GDS stages, at `ECO_THREADS` (12) |
+| `make eco-level` | the ECO level in `build/doorway_txs_eco`: patched copy (`eco-source`), its synthesis (`eco-synth`), the netlist edit (`eco-netlist`), placement and setup repair of the new cells with the changed nets' wires taken off, and those of nets with a frozen wire point on a router worker's edge inside a pin (`eco-edit`), then the frozen flow's ECO stage (repair and routing of the changed nets), the level's repairs on that routed database in `post/` (`eco-post`: new flops' clock leaves, slew, setup and hold on the extraction, changed nets routed again), finish and GDS stages, at `ECO_THREADS` (12) |
 | `make signoff-eco` | the ECO level's sign-off run and own scripts, with the unmoved share |
 | `make eco-function`, `eco-early` | the ECO level's checks in CI |
 | `make handoff` | the hand-off views of both final databases in each level's `handoff` folder (after `make signoff`); `make handoff-views BUILD=...` one |
