@@ -180,6 +180,26 @@ power (workload, SS)      88.0 mW         88.6 mW             88.7 mW           
 router violations         0               0                   0                   0
 ========================  ==============  ==================  ==================  ==============
 
+Hand-off views and release bars
+-------------------------------
+
+``make handoff-views BUILD=build/doorway_txs_eco SIGNOFF_OUT=build/signoff-eco
+THREADS=4`` wrote the views of this database: 13 of 13 sessions passed; the
+SPEF is the level's ``final.spef``, and the timing views read
+``worst slack max 5.26`` at SS and ``worst slack min 3.90`` at FF in
+``func``, as sign-off does. ``signoff run signoff/doorway_txs_eco.toml -D
+build=build/doorway_txs_eco --release -j 6``::
+
+    FAIL  clocks       14 of 16 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF FAIL doorway_txs_eco (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults
+
+The release bars let nothing stay open, so the open clock-slew item fails
+there. The frozen level's release bars, run again on r11's database at the
+same time (``signoff run signoff/doorway_txs.toml -D build=build/doorway_txs
+--release -j 3``), give ``SIGNOFF PASS doorway_txs: 29 passed`` (record 18
+of 18).
+
 What is left
 ------------
 

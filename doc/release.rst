@@ -1,0 +1,101 @@
+Doorway-TXS release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 5664adb of ``main``: the frozen design and the
+ECO level with the per-packet overhead, their sign-off runs, the hand-off
+views of both databases and the documents. Commits after it change only
+records and documents, and each names what it changes.
+
+Levels
+~~~~~~
+
+=====================  ============================  ==============================  ==============================================
+level                  database                      sign-off                        verdict
+=====================  ============================  ==============================  ==============================================
+``doorway_txs``        ``build/doorway_txs``         run r11 (commit ccabc96),       ``SIGNOFF PASS doorway_txs: 28 passed``:
+(frozen)                                             runs/r11_signoff.rst            signed off
+``doorway_txs_eco``    ``build/doorway_txs_eco``     run r17 (commit 7103ce2),       ``SIGNOFF OPEN doorway_txs_eco (not signed
+(ECO)                                                runs/r17_eco_post.rst           off): 28 passed; open: clocks``
+=====================  ============================  ==============================  ==============================================
+
+The ECO level is **not signed off**. Setup (+5.3 ps at SS), hold (+3.9 ps at
+FF), data slew and capacitance, DRC, LVS, IR drop, the functional checks and
+the frozen outline and pins pass on its database; clock slew at TT misses on
+9 of its 12,964 register clock pins (67.25 ps against 60 ps), listed in
+``signoff/pending`` with its cause. None of the 9 flops is a new one: 7 hang
+on a gated clock net of the selector that lost its frozen wires in the ECO's
+edit stage, 2 on a leaf whose driver's input net was routed again. The
+level's own target, the share of the frozen database's standard cells still
+in place, is 99.45% against at least 97%.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` applies the release bars, under which nothing may
+stay open:
+
+- frozen level, on run r11's database: ``signoff run signoff/doorway_txs.toml
+  -D build=build/doorway_txs --release`` at commit f2aec0a gives ``SIGNOFF
+  PASS doorway_txs: 29 passed`` (its record check: 18 of 18 figures within
+  the tolerance of runs/signoff.csv), and again on the same database at
+  commit 5664adb (``--out build/signoff-release-1.0``): ``SIGNOFF PASS
+  doorway_txs: 29 passed``, record 18 of 18;
+- ECO level, on run r17's database: ``signoff run
+  signoff/doorway_txs_eco.toml -D build=build/doorway_txs_eco --release``
+  gives ``SIGNOFF FAIL doorway_txs_eco (not signed off): 29 passed; failed:
+  clocks``. Its record check passes (18 of 18 figures within tolerance);
+  the clock-slew item, open in the sign-off run, fails here, since the
+  release bars allow nothing open.
+
+What chip integration gets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both databases keep the frozen outline (die 231.552 x 144.720 um), the pins
+and their order. The register map is version 1 in the frozen database and
+version 2, with ``OVERHEAD`` at 0x00C (reset value 20), in the ECO database
+(Doorway-TXS ports and registers). ``make handoff`` writes each database's
+views (GDS, netlist, SPEF per corner, SDC per mode, LEF abstract, Liberty at
+SS, TT and FF, timing reports per mode and corner, IR report, pin order)
+into its build folder's ``handoff`` folder; the integration notes
+(Doorway-TXS integration notes) say what the four instances need.
+
+Hand-off views, written for this release:
+
+- frozen database (run r11): ``make handoff-views BUILD=build/doorway_txs
+  SIGNOFF_OUT=build/signoff-release`` at commit 2d6ec92, 13 of 13 sessions
+  passed (SS setup +2.10 ps, FF hold +0.83 ps in the timing views); no
+  flow or hand-off input has changed since;
+- ECO database (run r17): ``make handoff-views BUILD=build/doorway_txs_eco
+  SIGNOFF_OUT=build/signoff-eco THREADS=4`` at commit 7103ce2's build, 13 of
+  13 sessions passed (SS setup +5.26 ps, FF hold +3.90 ps in ``func``), with
+  the SPEF from the level's ``final.spef``.
+
+Building it
+~~~~~~~~~~~
+
+``make signoff`` builds both levels from a clean checkout and runs their
+sign-off and own scripts: the frozen flow at ``THREADS`` = 8 and the ECO
+level's stages at ``ECO_THREADS`` = 12, the counts at which the recorded
+databases were built. A run repeats exactly only at the same counts. The
+frozen route stage takes about 2 h 40 min, the ECO level's first router run
+about 2 h 25 min and its post-route repairs about 2 h, so a whole build takes
+most of a day. Such a build of the release commit from a clean checkout has
+not been run; the recorded databases were built stage by stage in the build
+folders of the runs named above, each stage rerun when its inputs' content
+changed.
+
+Open at this release
+~~~~~~~~~~~~~~~~~~~~
+
+- Clock slew at TT on the ECO database (9 pins, 67.25 ps against 60 ps).
+  Three different rules for the new flops' clock leaves (runs r15, r16,
+  r17) have missed it; what remains is on frozen flops whose clock nets the
+  ECO routed again (run r17's record, section "What is left").
+- A full ``make signoff`` of this commit from a clean checkout, to show that
+  it reproduces the README's figures within the record tolerance.
+- CI time: the aim is 20 minutes. The ECO level's checks now run in a lane
+  of their own; the flow's lane to the placed database (about 1,050 s at 8
+  threads, most of it the place stage) bounds the run.

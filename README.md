@@ -25,7 +25,8 @@ database (run r17) is **not signed off**: sign-off's verdict on it is
 Setup, hold and data slew pass; clock slew at TT misses on 9 of 12,964
 register clock pins (67.3 ps against 60 ps), listed in `signoff/pending`.
 Its state is in the section after the frozen design's table. Release 1.0
-(doc/release.rst) hands over both databases with that miss listed.
+is commit 5664adb (release notes: doc/release.rst): it hands over both
+databases, the ECO level with that miss listed.
 
 ### Frozen design
 
@@ -44,7 +45,8 @@ database with the hand-off script of commit 4de2075: 13 of 13 sessions passed, w
 +2.10 ps and FF hold +0.83 ps in the timing views, as sign-off gives.
 The release bars on the same database, `signoff run signoff/doorway_txs.toml
 --release` at commit f2aec0a, give `SIGNOFF PASS doorway_txs: 29 passed`
-(its record check: 18 of 18 figures within the tolerance of runs/signoff.csv),
+(its record check: 18 of 18 figures within the tolerance of runs/signoff.csv;
+the same again at commit 5664adb, release 1.0),
 and `make handoff-views BUILD=build/doorway_txs SIGNOFF_OUT=build/signoff-release`
 at commit 2d6ec92 wrote the views again from that run: 13 of 13 sessions passed.
 
