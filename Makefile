@@ -195,31 +195,40 @@ copies-check:
 # steps after place fail without running when place fails, because make would
 # otherwise build the placement again for each of them. CI_FLOW_ENV is put
 # in the environment of the flow's stages only, never of signoff.
+# The flow lane is the longest: about 1,050 s for the whole run when the
+# checks were lighter (a landing of 1,085 s). Since the ECO level's checks
+# joined (about 300 s and 750 s of steps in the two lanes, each lane done
+# well before the flow), landings took 1,440 and 1,395 s, so the flow
+# most likely waits on cores that the checks hold; this was inferred from
+# those totals, not measured step by step. The checks' lanes therefore run
+# at a lower priority (CI_CHECK_NICENESS), so that they take the cores that
+# the flow leaves.
 CI_CHECKS_FROZEN = model compare-proof copies-check four-state function
 CI_CHECKS_ECO = eco-function eco-increment-check eco-early
 CI_CHECKS = $(CI_CHECKS_FROZEN) $(CI_CHECKS_ECO)
 CI_FLOW = place early check-floorplan
 CI_STEPS = $(CI_CHECKS) $(CI_FLOW)
 CI_CHECK_THREADS ?= 3
+CI_CHECK_NICENESS ?= 10
 CI_FLOW_ENV ?=
 CI_LOGS = $(BUILD)/logs/ci
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@start=$$(date +%s); \
 	run_step() { \
-	  local step=$$1 threads=$$2 needed=$$3 environment=$$4 begun=$$(date +%s) result=FAILED; \
+	  local step=$$1 threads=$$2 needed=$$3 environment=$$4 niceness=$${5:-0} begun=$$(date +%s) result=FAILED; \
 	  if [ -n "$$needed" ] && ! grep -q '^passed' $(CI_LOGS)/$$needed.result; then \
 	    echo "not run: $$needed failed" > $(CI_LOGS)/$$step.log; \
 	  else \
 	    echo "ci: $$step started, THREADS=$$threads$${environment:+ $$environment}" | flock $(CI_LOGS)/print.lock cat; \
-	    env $$environment $(MAKE) --no-print-directory $$step THREADS=$$threads > $(CI_LOGS)/$$step.log 2>&1 && result=passed; \
+	    nice -n $$niceness env $$environment $(MAKE) --no-print-directory $$step THREADS=$$threads > $(CI_LOGS)/$$step.log 2>&1 && result=passed; \
 	  fi; \
 	  echo "$$result $$(( $$(date +%s) - begun ))" > $(CI_LOGS)/$$step.result; \
 	  { echo "ci: $$step"; cat $(CI_LOGS)/$$step.log; \
 	    echo "ci: $$step $$result after $$(( $$(date +%s) - begun )) s"; } | flock $(CI_LOGS)/print.lock cat; \
 	}; \
-	{ for step in $(CI_CHECKS_FROZEN); do run_step $$step $(CI_CHECK_THREADS); done; } & \
-	{ for step in $(CI_CHECKS_ECO); do run_step $$step $(CI_CHECK_THREADS); done; } & \
+	{ for step in $(CI_CHECKS_FROZEN); do run_step $$step $(CI_CHECK_THREADS) "" "" $(CI_CHECK_NICENESS); done; } & \
+	{ for step in $(CI_CHECKS_ECO); do run_step $$step $(CI_CHECK_THREADS) "" "" $(CI_CHECK_NICENESS); done; } & \
 	{ run_step place $(THREADS) "" "$(CI_FLOW_ENV)"; for step in $(filter-out place,$(CI_FLOW)); do run_step $$step $(THREADS) place; done; } & \
 	wait; \
 	passed=0; failed=0; \

@@ -71,8 +71,9 @@ foreach inst [$block getInsts] {
 # the frozen design. The rest are grouped (each group within 30 um of its
 # first flop by name, in one tree) and each group gets a leaf of its own: a
 # buffer of the same cell as the leaf driver nearest the group's centre, at
-# that centre, on that driver's input net, so that its flops see the
-# latency of a leaf one level down like their neighbours.
+# that centre, on that driver's input net or a branch of it (below), so
+# that its flops see the latency of a leaf one level down like their
+# neighbours.
 set new_flops {}
 set edit [open $::env(EDIT_TCL)]
 while {[gets $edit line] >= 0} {
@@ -150,6 +151,76 @@ dict for {name leaf} $leaves {
     dict set most $tree $count
   }
 }
+# FROZEN LEAVES OVER THE LIMIT
+# The edit took the wires off some frozen leaves that keep no new flop, and
+# the ECO stage routed them again. In run r17 one of them,
+# clknet_3_0_0_u_selector.bypass_clock (19 flops), came back with 84 of its
+# 90 um on M2 and M3 where the frozen route had 49 um there: the same length
+# and less cap, but its far flops read 64 ps at TT against 53.6 ps in the
+# frozen design and 60 allowed; a BUFx24 in place of its BUFx16f gave 63.4
+# ps, since the wire sets that slew. A leaf router takes the signal layers,
+# so routing it again promises nothing. So a frozen leaf (a net of the tree
+# whose loads are mostly flops, none of them new) that reads more than 61 ps
+# at SS on the ECO stage's extraction is split: the half of its flops
+# farthest from its driver move to a new leaf, a copy of that driver at
+# their centre, on the driver's input net or a branch of it as below. Where
+# the wire sets the slew, a pin reads 3% to 6% more at SS than at TT on run
+# r17's extraction (66.1 against 64.0 ps on that leaf), so 61 ps at SS is 57
+# to 59 ps at TT. Read here, before any edit, every net has its extraction.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set leaf_split_limit 61.0
+set split_candidates {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![string match clknet_* $name]} continue
+  set driver [leaf_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set flops 0
+  set loads 0
+  set holds_new 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      incr flops
+    }
+    if {[dict exists $is_new [$inst getName]]} {
+      set holds_new 1
+    }
+  }
+  if {$holds_new || $flops < 2 || 2 * $flops < $loads} continue
+  set worst [worst_load_slew $net]
+  if {$worst > $leaf_split_limit} {
+    lappend split_candidates [list $name $worst]
+  }
+}
+puts "frozen leaves over $leaf_split_limit ps at SS: [llength $split_candidates]"
+
 set clock_report [open $reports/post_clock_leaves.txt w]
 puts $clock_report "flop leaf_before leaf_after um_to_a_frozen_load_before um_to_the_new_load_or_driver"
 set flops_moved 0
@@ -193,6 +264,58 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 set group_radius 30000
 set new_leaves 0
 set flops_on_new_leaves 0
+# BRANCHES FOR NEW LEAVES
+# In run r17 two new leaves hung on clknet_2_2_0_clk_regs, a trunk of 230 um
+# whose far loads read 70 to 81 ps at TT in the frozen design: their inputs
+# and 20 um more wire raised its cap from 35.4 to 40.9 fF, the input slew of
+# its far leaf clknet_leaf_30_clk_regs from 74 to 95 ps at TT, and that
+# leaf's frozen flops from 48 to 67 ps against 60; sizing the trunk's driver
+# up to BUFx24 gave 67.1 ps on the extraction. So a new leaf hangs on the
+# input net of the leaf driver that it copies only where every load of that
+# net reads at most 50 ps at SS; on a net with less room it hangs on a
+# branch of its own: a copy of that net's driver beside it, on the driver's
+# own input net, which new leaves of that net share. The frozen trunk keeps
+# its loads and its wires.
+set trunk_room 50.0
+set new_branches 0
+set branches [dict create]
+proc branch_for {parent} {
+  global block branches trunk_room new_branches
+  set name [$parent getName]
+  if {[dict exists $branches $name]} {
+    return [dict get $branches $name]
+  }
+  set driver NULL
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set worst [worst_load_slew $parent]
+  if {$worst <= $trunk_room || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+      || [input_of $driver] eq "NULL"} {
+    dict set branches $name $parent
+    return $parent
+  }
+  set input [input_of $driver]
+  incr new_branches
+  set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_branch_eco_${new_branches}"]
+  set net [odb::dbNet_create $block "clknet_branch_eco_${new_branches}_[regsub {^clknet_} $name {}]"]
+  $net setSigType CLOCK
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  puts [format "new branch %s: %s (%s) beside %s on %s, for %s (loads read up to %.1f ps at SS)" [$net getName] \
+    [$buffer getName] [[$driver getMaster] getName] [$driver getName] [[$input getNet] getName] $name $worst]
+  dict set branches $name $net
+  return $net
+}
 proc hang_on_new_leaves {beyond} {
   global block leaves most group_radius new_leaves flops_on_new_leaves clock_report
   while {[llength $beyond]} {
@@ -243,6 +366,7 @@ proc hang_on_new_leaves {beyond} {
     if {$parent eq "NULL"} {
       error "leaf driver [$driver getName] has no input net"
     }
+    set parent [branch_for $parent]
     incr new_leaves
     set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_leaf_eco_${new_leaves}"]
     set net [odb::dbNet_create $block "clknet_leaf_eco_${new_leaves}[string range $tree [string length clknet] end]"]
@@ -267,6 +391,59 @@ proc hang_on_new_leaves {beyond} {
   }
 }
 hang_on_new_leaves $beyond
+
+set leaves_split 0
+foreach candidate $split_candidates {
+  lassign $candidate name worst
+  set net [$block findNet $name]
+  set driver [leaf_driver $net]
+  set flops {}
+  set holds_new 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $is_new [$inst getName]]} {
+      set holds_new 1
+    }
+    if {[[$inst getMaster] isSequential]} {
+      lappend flops [list [distance [centre $driver] [centre $inst]] $iterm]
+    }
+  }
+  if {$holds_new} {
+    puts "leaf $name: a new flop joined it; not split"
+    continue
+  }
+  set far [lrange [lsort -integer -decreasing -index 0 $flops] 0 [expr {([llength $flops] + 1) / 2 - 1}]]
+  set x 0
+  set y 0
+  foreach entry $far {
+    lassign [centre [[lindex $entry 1] getInst]] cx cy
+    incr x $cx
+    incr y $cy
+  }
+  set input [input_of $driver]
+  set parent [branch_for [$input getNet]]
+  incr leaves_split
+  set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_eco_${leaves_split}"]
+  set split [odb::dbNet_create $block "clknet_split_eco_${leaves_split}_[regsub {^clknet_} $name {}]"]
+  $split setSigType CLOCK
+  $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm [[$input getMTerm] getName]] connect $parent
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $split
+    }
+  }
+  foreach entry $far {
+    set iterm [lindex $entry 1]
+    $iterm disconnect
+    $iterm connect $split
+  }
+  puts [format "leaf %s: %.1f ps at SS; %d of its %d flops, %.1f to %.1f um from its driver, move to %s (%s) on %s" \
+    $name $worst [llength $far] [llength $flops] [expr {[lindex $far end 0] / 1000.0}] [expr {[lindex $far 0 0] / 1000.0}] \
+    [$split getName] [$buffer getName] [$parent getName]]
+}
 
 # PARASITICS
 # Each net that keeps its wires and pins takes the extraction of START_SPEF,
@@ -545,6 +722,8 @@ puts $report "new flops                   [llength $new_flops]"
 puts $report "new flops moved to a leaf   $flops_moved"
 puts $report "new flops on new leaves     $flops_on_new_leaves"
 puts $report "new clock leaves            $new_leaves"
+puts $report "new clock branches          $new_branches"
+puts $report "frozen leaves split         $leaves_split"
 puts $report "cells added                 $added"
 puts $report "resized to another layout   $resized"
 puts $report "drivers sized up for slew  [llength $upsized]"
