@@ -363,7 +363,7 @@ ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.mem)) 
 ECO_NETLIST_FILES = eco/eco_netlist.py eco/points.txt eco/dump_netlist.tcl eco/synth_netlist.tcl $(SETUP)
 ECO_DUMP = $(STAGE_ENV) $(OPENROAD) eco/dump_netlist.tcl
 
-.PHONY: eco-level eco-source eco-synth eco-netlist eco-edit eco-repair eco-post eco-finish eco-gds
+.PHONY: eco-level eco-source eco-synth eco-netlist eco-edit eco-repair eco-post eco-balance eco-finish eco-gds
 eco-level:
 	$(MAKE) --no-print-directory eco-gds BUILD=$(ECO_BUILD) FROZEN=$(BUILD) THREADS=$(ECO_THREADS)
 
@@ -417,14 +417,25 @@ eco-post: eco-repair
 	  $(STAGE_ENV) BUILD_DIR=$(ECO_POST) START_DB=$(BUILD)/eco.odb START_SPEF=$(BUILD)/eco.spef \
 	    EDIT_TCL=$(BUILD)/edit_layout.tcl $(OPENROAD) eco/post_route.tcl)
 
+# The new clock branches and leaves take the RVT cell of the same layout, so
+# that their flops' clock arrives no earlier than their neighbours' (the
+# skew target); the wires and the post-route extraction stay as they are
+# (eco/clock_balance.tcl, in a folder of its own).
+ECO_BALANCE = $(BUILD)/balance
+eco-balance: eco-post
+	$(call stage,balance,$(ECO_BALANCE)/eco.spef,$(ECO_POST)/eco.odb $(ECO_POST)/eco.spef eco/clock_balance.tcl $(SETUP),$(THREADS),\
+	  mkdir -p $(ECO_BALANCE)/reports && \
+	  $(STAGE_ENV) BUILD_DIR=$(ECO_BALANCE) START_DB=$(ECO_POST)/eco.odb $(OPENROAD) eco/clock_balance.tcl && \
+	  cp $(ECO_POST)/eco.spef $(ECO_BALANCE)/eco.spef)
+
 # The frozen flow's finish stage runs in that folder; its database, views and
 # reports, and the last extraction as final.spef, are copied to the level's.
-eco-finish: eco-post
-	$(call stage,finish,$(BUILD)/final.odb,$(ECO_POST)/eco.odb $(ECO_POST)/eco.spef $(SETUP) flow/finish.tcl,$(THREADS),\
-	  $(STAGE_ENV) BUILD_DIR=$(ECO_POST) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl && \
-	  cp $(ECO_POST)/final.odb $(ECO_POST)/final.def $(ECO_POST)/final.v $(BUILD)/ && \
-	  cp $(ECO_POST)/eco.spef $(BUILD)/final.spef && \
-	  cp $(ECO_POST)/reports/final_cells.txt $(ECO_POST)/reports/final.png $(BUILD)/reports/)
+eco-finish: eco-balance
+	$(call stage,finish,$(BUILD)/final.odb,$(ECO_BALANCE)/eco.odb $(ECO_BALANCE)/eco.spef $(SETUP) flow/finish.tcl,$(THREADS),\
+	  $(STAGE_ENV) BUILD_DIR=$(ECO_BALANCE) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl && \
+	  cp $(ECO_BALANCE)/final.odb $(ECO_BALANCE)/final.def $(ECO_BALANCE)/final.v $(BUILD)/ && \
+	  cp $(ECO_BALANCE)/eco.spef $(BUILD)/final.spef && \
+	  cp $(ECO_BALANCE)/reports/final_cells.txt $(ECO_BALANCE)/reports/final.png $(BUILD)/reports/)
 
 eco-gds: eco-finish
 	$(call stage,gds,$(BUILD)/final.gds,$(BUILD)/final.def flow/stream_gds.py,$(GDS_ALLOW_EMPTY),\
