@@ -18,13 +18,14 @@ per-packet overhead added (specification, section "Per-packet overhead
 this page applies to both, except the figures measured on the frozen
 database. The frozen database is signed off by run r11, with setup at
 +2.1 ps at SS and hold at +0.8 ps at FF in both modes. The ECO database of
-run r17 is not signed off: setup (+5.3 ps at SS), hold (+3.9 ps at FF) and
-data slew pass in both modes, but clock slew reads 67.25 ps at TT on 9 of
+run r19 is not signed off: setup (+2.6 ps at SS), hold (+4.4 ps at FF) and
+data slew pass in both modes, but clock slew reads 65.97 ps at TT on 2 of
 its 12,964 register clock pins against 60 ps (sign-off's verdict ``SIGNOFF
 OPEN``, the item listed in ``signoff/pending``). Its timing views hold those
 figures; a top that takes them should allow for the slower clock edges at
-those 9 flops (7 ``bypass_finish_inverted`` flops of the selector and 2
-flops on one selector leaf) until the level passes sign-off.
+those 2 flops (``u_selector.select_time_front[14]`` and
+``u_selector.u_start_list.waiting_valid``, both on
+``clknet_leaf_30_clk_regs``) until the level passes sign-off.
 
 ==========  ==========================  ===============================================
 database    build folder                ``ID`` register (48 flows)
@@ -48,7 +49,8 @@ The IR-drop reports are copied from the sign-off run of the same level, so
 database (``make handoff`` gives each level its own). The SPEF is the final
 database's extraction: ``eco.spef`` of the frozen flow's ECO stage for the
 frozen level, and ``final.spef`` (the extraction of the ECO level's repairs
-on its routed database) for the ECO level; ``FINAL_SPEF`` names another.
+on its routed database, which the clock balance stage's cell swaps leave
+valid) for the ECO level; ``FINAL_SPEF`` names another.
 The hand-off fails if that run read another database. It also
 fails on a missing or empty view, a pin of the abstract that differs from the
 database, a Liberty view without the setup and hold arcs or the clock-to-output

@@ -881,6 +881,30 @@ shows, so that no repair rests on estimated wires alone:
   SS (the limit is 60 ps at TT; on run r16's tree a pin read 3% to 40%
   more at SS than at TT), its new flops move to new leaves as well. The moves are listed in
   ``post/reports/post_clock_leaves.txt``.
+- Branches. A new leaf hangs on the input net of the leaf driver that it
+  copies only where every load of that net reads at most 50 ps at SS on the
+  extraction. Otherwise it hangs on a branch: a copy of that net's driver,
+  placed beside it and driven from the driver's own input net, which all
+  new leaves of that net share, so that a long trunk keeps its frozen loads
+  and wires. In run r17 two new leaves on ``clknet_2_2_0_clk_regs`` (a trunk
+  of 230 um whose far loads read 70 to 81 ps at TT in the frozen design)
+  raised its cap from 35.4 to 40.9 fF and the input slew of its far leaf
+  ``clknet_leaf_30_clk_regs`` from 74 to 95 ps, which took that leaf's
+  frozen flops to 67 ps; a BUFx24 driving the trunk gave 67.1 ps on the
+  extraction, since the trunk's wire sets that slew.
+- Split of frozen leaves. A frozen leaf that holds no new flop (a net of
+  the tree whose loads are mostly flops) and reads more than 61 ps at SS
+  on the ECO stage's extraction is split: the half of its flops farthest
+  from its driver move to a new leaf, a copy of that driver at their
+  centre, on the driver's input net or a branch of it. In run r17 the
+  selector's gated leaf ``clknet_3_0_0_u_selector.bypass_clock`` (19
+  flops), whose wires the edit stage had taken and the ECO stage routed
+  again, came back with 84 of its 90 um on M2 and M3 (49 um in the frozen
+  route) and read 64 ps at TT against 53.6 ps frozen; a BUFx24 in place of
+  its BUFx16f gave 63.4 ps. The global router keeps only non-leaf clock
+  nets to the clock layers, so routing such a leaf again promises nothing.
+  Where the wire sets the slew a pin reads 3% to 6% more at SS than at TT
+  on run r17's extraction, so 61 ps at SS is 57 to 59 ps at TT.
 - Three rounds of repairs on merged parasitics, as in the edit stage: each
   net that keeps its wires and pins takes the extraction, each other net
   the global router's estimate. Slew and capacitance are repaired within
@@ -902,7 +926,29 @@ to +5.3 and +3.9 ps, with 29 cells added, 15 resized to another layout and
 107 nets routed again; data slew passes. Clock slew at TT stays over the
 limit on 9 frozen flops (67.25 ps): seven on a gated clock net of the
 selector that lost its frozen wires in the edit stage, two on a leaf whose
-driver's input net was routed again when a new leaf joined it.
+driver's input net was routed again when a new leaf joined it. In run r18,
+with the branches and the split, the stage reached +2.3 ps setup and
++4.0 ps hold with 41 cells added and 128 nets routed again; the bypass
+leaf's halves read 21.2 and 16.9 ps, and two frozen flops of
+``clknet_leaf_30_clk_regs`` stay over the limit (66.0 ps): that leaf gave
+up its two new flops, so this stage routed it again, with 90 of its 118 um
+on M2 and M3 (34 of 113 um in the frozen route).
+
+Clock balance of the new buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A branch and its leaves drive short nets, so their flops see the clock
+early: on run r18's database the earliest clk arrival at SS was 256.7 ps,
+at new ``select_wire`` flops on a branch, against 338.8 ps at the latest
+(skew 82.1 ps against 80 ps). The stage after the repairs on the routed
+database (``make eco-balance``, ``eco/clock_balance.tcl``, folder
+``balance``) gives each new branch and leaf buffer, all SLVT like the
+frozen tree's, the RVT cell of the same drive. The two cells have the same
+layout and pins (their libraries differ only in the threshold layers), so
+every wire stays and the post-route extraction serves unchanged; the
+finish stage then runs in that folder. The copies of frozen leaf drivers
+that take half of a split frozen leaf keep their cell, so that both halves
+stay alike. The swaps are listed in ``balance/reports/clock_balance.txt``.
 
 Scan
 ~~~~

@@ -21,6 +21,8 @@ r14    2d6ec92     ECO level, route  -0.010 *   -0.1 *     n/a     n/a       n/a
 r15    1e17aee     ECO level, full   -0.102     -12.34     +0.002  n/a       0      12,486.7        r15_eco_level.rst
 r16    72e577d     ECO level, full   -0.075     -0.64      -0.005  n/a       0      12,488.6        r16_eco_level.rst
 r17    7103ce2     ECO level, full   +0.005     0.00       +0.004  n/a       0      12,493.1        r17_eco_post.rst
+r18    37fc88d     ECO level, full   +0.002     0.00       +0.004  n/a       0      12,495.1        r18_eco_post.rst
+r19    896e049     ECO level, full   +0.003     0.00       +0.004  n/a       0      12,495.1        r19_eco_balance.rst
 =====  ==========  ================  =========  =========  ======  ========  =====  ==============  =============================
 
 Setup figures are at SS with 5% derates and the specified uncertainty, and
@@ -53,6 +55,12 @@ stage's repairs on merged parasitics: its figures are the full sign-off's
 (``SIGNOFF FAIL``, with setup, hold, data slew and clock slew missed). r17
 is its fifth, r16's stages with the level's own repairs on r16's routed
 database after them: its figures are the full sign-off's (``SIGNOFF OPEN``,
-clock slew at TT open on 9 pins). r01 used
+clock slew at TT open on 9 pins). r18 is its sixth, with clock branches
+for the new leaves and the split of frozen leaves in the post-route stage:
+its figures are the full sign-off's (``SIGNOFF OPEN``, clock slew at TT
+open on 2 pins; the project's clock tree script failed on skew). r19 is
+r18's database after the clock balance stage: its figures are the full
+sign-off's (``SIGNOFF OPEN``, clock slew at TT open on 2 pins; every own
+script passes). r01 used
 the working tree just before its commit; r02 used that of its commit without
 the expiry change in the flow state unit.

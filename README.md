@@ -20,13 +20,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 There are two levels. The frozen design (`doorway_txs`) is signed off. The
 per-packet overhead of the requirements' ECO item is a second level
 (`doorway_txs_eco`) on the frozen design's final database. Its routed
-database (run r17) is **not signed off**: sign-off's verdict on it is
+database (run r19) is **not signed off**: sign-off's verdict on it is
 `SIGNOFF OPEN doorway_txs_eco (not signed off): 28 passed; open: clocks`.
-Setup, hold and data slew pass; clock slew at TT misses on 9 of 12,964
-register clock pins (67.3 ps against 60 ps), listed in `signoff/pending`.
-Its state is in the section after the frozen design's table. Release 1.0
-is commit 5664adb (release notes: doc/release.rst): it hands over both
-databases, the ECO level with that miss listed.
+Setup, hold and data slew pass, and so does every own script; clock slew
+at TT misses on 2 of 12,964 register clock pins (65.97 ps against 60 ps),
+listed in `signoff/pending`. Its state is in the section after the frozen
+design's table. Release 1.0 is commit 5664adb, with run r17's ECO database
+(9 pins over); release 1.1 hands over run r19's (release notes:
+doc/release.rst).
 
 ### Frozen design
 
@@ -146,7 +147,9 @@ RTL, testbench and model changes are patches in `eco/`, which
   lie away from their leaf's frozen loads to nearer or new clock leaves,
   repairs slew, setup and hold on merged parasitics, routes the nets it
   changed among the wires that stay, and extracts again (plan, section
-  "Repairs on the routed database").
+  "Repairs on the routed database"); `eco/clock_balance.tcl` (`make
+  eco-balance`) then gives the new clock branches and leaves the RVT cell
+  of the same layout (plan, section "Clock balance of the new buffers").
 - Run r15 (commit 1e17aee, [runs/r15_eco_level.rst](runs/r15_eco_level.rst)),
   the third patch with every repair on the placement estimate: `SIGNOFF
   FAIL`, setup -101.8 ps on 476 endpoints, data slew 0.370 ns on 28 pins,
@@ -211,32 +214,63 @@ RTL, testbench and model changes are patches in `eco/`, which
   clocks`: the record check passes (18 of 18 figures within tolerance),
   and the open clock-slew item fails there, since the release bars allow
   nothing open.
-- Open: the clock slew of r17 (three different rules for the new flops'
-  clock leaves have missed it: r15's first sibling, r16's lightest leaf,
-  r17's repairs on the routed database; what is left lies on frozen flops
-  whose clock nets the ECO routed again, see the record), and a full `make
-  signoff` of the release commit from a clean checkout. Runs r13 and r14 were stopped in their routers
+- Run r18 (commit 37fc88d, [runs/r18_eco_post.rst](runs/r18_eco_post.rst)):
+  the post-route stage with two more rules (plan, section "Repairs on the
+  routed database"): a new leaf hangs on a branch, a copy of its trunk's
+  driver beside it, where the trunk has no room (three branches), and a
+  frozen leaf over 61 ps at SS on the ECO stage's extraction is split (the
+  selector's bypass clock leaf, 64.0 ps at TT in r17, now 21.2 and 16.9 ps
+  in its halves). 41 cells added, 128 nets routed again (0 violations after
+  7 passes, 1 h 41 min). Sign-off: `SIGNOFF OPEN doorway_txs_eco (not
+  signed off): 28 passed; open: clocks`, 2 pins over (65.97 ps), setup
+  +2.3 ps, hold +4.0 ps; but the project's clock tree script failed on skew
+  (82.1 ps at SS against 80), since the flops on the branches saw the clock
+  24 ps early.
+- Run r19 (commit 896e049, [runs/r19_eco_balance.rst](runs/r19_eco_balance.rst),
+  picture `runs/r19_final.png`): r18's database after the stage `balance`
+  (`make eco-balance`, `eco/clock_balance.tcl`; plan, section "Clock
+  balance of the new buffers"), which gives the seven new branch and leaf
+  buffers the RVT cell of the same layout, so no wire changes. `make
+  signoff-eco THREADS=12 SIGNOFF_ARGS=--record` gives `SIGNOFF OPEN
+  doorway_txs_eco (not signed off): 28 passed; open: clocks`: setup at SS
+  +2.6 ps and hold at FF +4.4 ps in both modes, data slew and capacitance
+  pass at every corner, and `frozen`, `rtl`, `equiv`, `gatesim`, `lvs`,
+  `drc`, `routing`, `ir`, `power`, `bench`, `coverage` and `mutants` pass.
+  The open item is clock slew at TT on 2 frozen flops of
+  `clknet_leaf_30_clk_regs` (65.97 and 64.6 ps): that leaf gave up its new
+  flops, so the post-route stage routed it again, mostly on M2 and M3. The
+  project's own scripts pass (9 of 9): unmoved share 99.45% (130 moved, 300
+  removed), SLVT share 19.47%, clk insertion 338.4 ps at SS with 57.2 ps
+  skew (63.1 ps at FF), chains and scan flush. Its hand-off views and
+  release bars are in doc/release.rst (release 1.1).
+- Open: the clock slew of r19. Four different attempts have missed it
+  (r15's first sibling, r16's lightest leaf, r17's new leaves on the routed
+  database, r18's branches and split), each with fewer pins over (13, 37,
+  9, 2); what limits it is that the post-route stage's router routes a
+  leaf that gives up its new flops again on the signal layers (record of
+  r19, "What is left"). Also open: a full `make signoff` of the release
+  commit from a clean checkout. Runs r13 and r14 were stopped in their routers
   ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst),
   [runs/r14_eco_level.rst](runs/r14_eco_level.rst)).
 
-The ECO level's targets against run r17 (the build of commit 7103ce2, full
+The ECO level's targets against run r19 (the build of commit 896e049, full
 sign-off run and own scripts):
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, func and shift | 0 ps | +5.3 ps | r17, 7103ce2 |
-| hold at FF, func and shift | 0 ps | +3.9 ps | r17, 7103ce2 |
-| data slew and capacitance | 0.32 ns | pass at every corner | r17, 7103ce2 |
-| clock slew at register pins | 60 ps at TT | 67.25 ps on 9 pins | r17, 7103ce2, **miss** |
-| clock insertion, clk / axi_clk | 350 ps / 420 ps | 342.0 ps / 311.4 ps at SS | r17, 7103ce2 |
-| clock skew | 80 ps | 61.4 ps at SS, 66.8 ps at FF (clk); 3.8 ps (axi_clk) | r17, 7103ce2 |
-| standard cells unmoved | at least 97% | 99.45% | r17, 7103ce2 |
-| SLVT share | at most 28% of cells | 19.48% | r17, 7103ce2 |
-| static IR drop | 3% | 2.73% (17.2 mV) | r17, 7103ce2 |
-| power (workload, SS) | no limit | 88.7 mW | r17, 7103ce2 |
-| outline, pins, pin order | as the frozen design | kept (sign-off's `frozen` check) | r17, 7103ce2 |
-| router violations, DRC, LVS | 0, sign-off | 0, pass, pass | r17, 7103ce2 |
-| dequeue / enqueue cycles per descriptor, idle latency | 2.0 / 2.0 / 12 cycles | 2.0 / 2.0 / 10 | r17, 7103ce2 |
+| setup at SS, func and shift | 0 ps | +2.6 ps | r19, 896e049 |
+| hold at FF, func and shift | 0 ps | +4.4 ps | r19, 896e049 |
+| data slew and capacitance | 0.32 ns | pass at every corner | r19, 896e049 |
+| clock slew at register pins | 60 ps at TT | 65.97 ps on 2 pins | r19, 896e049, **miss** |
+| clock insertion, clk / axi_clk | 350 ps / 420 ps | 338.4 ps / 311.4 ps at SS | r19, 896e049 |
+| clock skew | 80 ps | 57.2 ps at SS, 63.1 ps at FF (clk); 3.8 ps (axi_clk) | r19, 896e049 |
+| standard cells unmoved | at least 97% | 99.45% | r19, 896e049 |
+| SLVT share | at most 28% of cells | 19.47% | r19, 896e049 |
+| static IR drop | 3% | 2.73% (17.2 mV) | r19, 896e049 |
+| power (workload, SS) | no limit | 88.7 mW | r19, 896e049 |
+| outline, pins, pin order | as the frozen design | kept (sign-off's `frozen` check) | r19, 896e049 |
+| router violations, DRC, LVS | 0, sign-off | 0, pass, pass | r18 (router), r19, 896e049 |
+| dequeue / enqueue cycles per descriptor, idle latency | 2.0 / 2.0 / 12 cycles | 2.0 / 2.0 / 10 | r19, 896e049 |
 
 FLOWS is 48: the first synthesis at 64 flows gave 90,031 cells, so the sizing
 rule takes the low end of the accepted range (run r01). The planned size is
@@ -285,7 +319,8 @@ copies, the four-state reset simulation and
 `signoff run signoff/doorway_txs.toml --only lock,design,bench,coverage,mutants`;
 and, also with `CI_CHECK_THREADS`, the same `signoff run` for the ECO level
 on its patched copy, the check of its increment adder, and its
-`signoff run --early` on its patched netlist. Each step's log is printed when
+`signoff run --early` on its patched netlist. The two lanes of checks run
+at niceness 10 (`CI_CHECK_NICENESS`), below the flow. Each step's log is printed when
 it ends, and the run ends with a line `N passed, N failed`. With 11 threads
 for the flow, CI took 1,236 s and 1,307 s on the landings of commits 8542d0f
 and f021c15, and a clean clone of commit 04196ec took 1,364 s (place step
@@ -300,7 +335,12 @@ there), took 1,440 s; those checks now run in a lane of their own. A clean
 clone of commit 1dd0be2 with an empty HOME passed every step of `.ci/run`
 but one that was stopped from outside (eco-function, which then passed
 alone in the same clone), while the machine also ran a sign-off, so its
-time (1,481 s) says nothing about the aim.
+time (1,481 s) says nothing about the aim. The landing of commit 4c01145,
+with the two lanes of checks at 3 threads each, took 1,395 s. The checks'
+lanes hold about 300 s and 750 s of steps and end well before the flow's
+lane, so the flow most likely still waits on cores that they hold; they
+now run at a lower priority than the flow. The time of that change is not
+measured yet: the next landing gives it.
 
 `make signoff` builds every result from a clean checkout to GDS, runs the full
 `signoff run` on it and then the project's own scripts, then builds the ECO
@@ -330,7 +370,7 @@ stages; a run repeats exactly only at the same counts.
 | `make clock-tree` | insertion delay and skew of both clocks at SS and FF |
 | `make slvt-share`, `utilization` | the SLVT share of the cells and the utilization against the floorplan |
 | `make signoff` | all of the above from the final database, with the full sign-off run |
-| `make eco-level` | the ECO level in `build/doorway_txs_eco`: patched copy (`eco-source`), its synthesis (`eco-synth`), the netlist edit (`eco-netlist`), placement and setup repair of the new cells with the changed nets' wires taken off, and those of nets with a frozen wire point on a router worker's edge inside a pin (`eco-edit`), then the frozen flow's ECO stage (repair and routing of the changed nets), the level's repairs on that routed database in `post/` (`eco-post`: new flops' clock leaves, slew, setup and hold on the extraction, changed nets routed again), finish and GDS stages, at `ECO_THREADS` (12) |
+| `make eco-level` | the ECO level in `build/doorway_txs_eco`: patched copy (`eco-source`), its synthesis (`eco-synth`), the netlist edit (`eco-netlist`), placement and setup repair of the new cells with the changed nets' wires taken off, and those of nets with a frozen wire point on a router worker's edge inside a pin (`eco-edit`), then the frozen flow's ECO stage (repair and routing of the changed nets), the level's repairs on that routed database in `post/` (`eco-post`: new flops' clock leaves and branches, split of frozen leaves over the limit, slew, setup and hold on the extraction, changed nets routed again), the RVT cells for the new clock buffers in `balance/` (`eco-balance`), finish and GDS stages, at `ECO_THREADS` (12) |
 | `make signoff-eco` | the ECO level's sign-off run and own scripts, with the unmoved share |
 | `make eco-function`, `eco-early` | the ECO level's checks in CI |
 | `make handoff` | the hand-off views of both final databases in each level's `handoff` folder (after `make signoff`); `make handoff-views BUILD=...` one |
