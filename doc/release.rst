@@ -1,6 +1,76 @@
 Doorway-TXS release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 103611f of ``main``: release 1.0 with the ECO
+level's database of run r19 in place of run r17's. The frozen design, its
+database and its sign-off are those of release 1.0. Commits after it change
+only records and documents, and each names what it changes.
+
+=====================  ============================  ==============================  ==============================================
+level                  database                      sign-off                        verdict
+=====================  ============================  ==============================  ==============================================
+``doorway_txs``        ``build/doorway_txs``         run r11 (commit ccabc96),       ``SIGNOFF PASS doorway_txs: 28 passed``:
+(frozen)                                             runs/r11_signoff.rst            signed off
+``doorway_txs_eco``    ``build/doorway_txs_eco``     run r19 (commit 896e049),       ``SIGNOFF OPEN doorway_txs_eco (not signed
+(ECO)                                                runs/r19_eco_balance.rst        off): 28 passed; open: clocks``
+=====================  ============================  ==============================  ==============================================
+
+What changed in the ECO level since release 1.0: the post-route stage hangs
+new clock leaves on branches (copies of the trunk drivers) where a trunk
+has no room and splits frozen leaves over the limit (run r18), and a clock
+balance stage gives the new branch and leaf buffers the RVT cell of the
+same layout (run r19), since the branches had brought their flops' clock
+24 ps early (skew 82.1 ps in r18). Against r17: clock slew at TT over the
+limit on 2 pins in place of 9 (65.97 ps against 67.25 ps), setup +2.6 ps
+(r17: +5.3), hold +4.4 ps (+3.9), clk skew 57.2 ps at SS (61.4), insertion
+338.4 ps (342.0), unmoved share 99.45% as before.
+
+The ECO level is **not signed off**: clock slew at TT misses on 2 of its
+12,964 register clock pins, both frozen flops of ``clknet_leaf_30_clk_regs``
+(listed in ``signoff/pending`` with its cause). Everything else passes on
+its database, sign-off and own scripts alike.
+
+Release bars and hand-off views of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ECO level, on run r19's database: ``signoff run
+  signoff/doorway_txs_eco.toml -D build=build/doorway_txs_eco --release -j 6
+  --out build/signoff-eco-release``, with the sign-off configuration,
+  pending list and record of the release commit, gives ``SIGNOFF FAIL
+  doorway_txs_eco (not signed off): 29 passed; failed: clocks``. Its record
+  check passes (18 of 18 figures within tolerance); the clock-slew item,
+  open in the sign-off run, fails here, since the release bars allow
+  nothing open.
+- frozen level, on run r11's database, at the same time: ``signoff run
+  signoff/doorway_txs.toml -D build=build/doorway_txs --release -j 3 --out
+  build/signoff-release-1.1`` gives ``SIGNOFF PASS doorway_txs: 29
+  passed`` (record 18 of 18).
+- Hand-off views of the ECO database (run r19): ``make handoff-views
+  BUILD=build/doorway_txs_eco SIGNOFF_OUT=build/signoff-eco THREADS=4``,
+  13 of 13 sessions passed (SS setup +2.60 ps, FF hold +4.36 ps in
+  ``func``, as sign-off gives), with the SPEF from the level's
+  ``final.spef``. The frozen database's views are release 1.0's: since
+  they were written, that level's only flow change is the ECO stage's fix
+  of commit 1e17aee, whose rerun wrote a byte-identical database.
+
+Open at release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- Clock slew at TT on the ECO database (2 pins, 65.97 ps against 60 ps).
+  Four different attempts have missed it (runs r15 to r18); what limits it
+  and the next attempt are in run r19's record, section "What is left".
+- A full ``make signoff`` of the release commit from a clean checkout.
+  Its stages in a row take about 9 h 35 min (the frozen flow to GDS about
+  3 h 15 min at 8 threads, its sign-off about 30 min, the ECO level's
+  stages about 5 h 20 min at 12 threads, its sign-off about 30 min; the stage logs
+  of runs r11 and r16 to r19), and such a build has not been run.
+- CI time against the 20-minute aim: the checks' lanes now run below the
+  flow's priority; the next landing gives the time.
+
+
 Release 1.0
 -----------
 

@@ -26,8 +26,8 @@ Setup, hold and data slew pass, and so does every own script; clock slew
 at TT misses on 2 of 12,964 register clock pins (65.97 ps against 60 ps),
 listed in `signoff/pending`. Its state is in the section after the frozen
 design's table. Release 1.0 is commit 5664adb, with run r17's ECO database
-(9 pins over); release 1.1 hands over run r19's (release notes:
-doc/release.rst).
+(9 pins over); release 1.1 is commit 103611f, with run r19's (release
+notes: doc/release.rst).
 
 ### Frozen design
 
@@ -241,8 +241,14 @@ RTL, testbench and model changes are patches in `eco/`, which
   flops, so the post-route stage routed it again, mostly on M2 and M3. The
   project's own scripts pass (9 of 9): unmoved share 99.45% (130 moved, 300
   removed), SLVT share 19.47%, clk insertion 338.4 ps at SS with 57.2 ps
-  skew (63.1 ps at FF), chains and scan flush. Its hand-off views and
-  release bars are in doc/release.rst (release 1.1).
+  skew (63.1 ps at FF), chains and scan flush. Its hand-off views: 13 of
+  13 sessions passed (SS setup +2.60 ps, FF hold +4.36 ps in func). Its
+  release bars (`signoff run signoff/doorway_txs_eco.toml -D
+  build=build/doorway_txs_eco --release`) give `SIGNOFF FAIL doorway_txs_eco
+  (not signed off): 29 passed; failed: clocks`, record 18 of 18 within
+  tolerance: the open clock-slew item fails there, since the release bars
+  allow nothing open. The frozen level's, run beside them, give `SIGNOFF
+  PASS doorway_txs: 29 passed` (doc/release.rst, release 1.1).
 - Open: the clock slew of r19. Four different attempts have missed it
   (r15's first sibling, r16's lightest leaf, r17's new leaves on the routed
   database, r18's branches and split), each with fewer pins over (13, 37,
