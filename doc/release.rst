@@ -67,8 +67,11 @@ Open at release 1.1
   3 h 15 min at 8 threads, its sign-off about 30 min, the ECO level's
   stages about 5 h 20 min at 12 threads, its sign-off about 30 min; the stage logs
   of runs r11 and r16 to r19), and such a build has not been run.
-- CI time against the 20-minute aim: the checks' lanes now run below the
-  flow's priority; the next landing gives the time.
+- CI time against the 20-minute aim: with the checks' lanes below the
+  flow's priority, a clean clone of commit 896e049 ran ``.ci/run`` in
+  1,201 s (11 of 11 steps passed), 1 s over the aim, beside a 3-thread
+  release-bars run for its first 8 minutes; the flow's lane (place stage
+  866 s) bounds it.
 
 
 Release 1.0

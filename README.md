@@ -345,8 +345,12 @@ time (1,481 s) says nothing about the aim. The landing of commit 4c01145,
 with the two lanes of checks at 3 threads each, took 1,395 s. The checks'
 lanes hold about 300 s and 750 s of steps and end well before the flow's
 lane, so the flow most likely still waits on cores that they hold; they
-now run at a lower priority than the flow. The time of that change is not
-measured yet: the next landing gives it.
+now run at a lower priority than the flow (commit 37fc88d). A clean clone
+of commit 896e049 with an empty HOME then passed 11 of 11 steps of
+`.ci/run` in 1,201 s (20 min 1 s; place step 1,119 s, of which synthesis
+180 s and the place stage 866 s; the lanes of checks ended after 282 s and
+749 s), while for its first 8 minutes the machine also ran a release-bars
+run of 3 threads; that run's share of the time was not measured.
 
 `make signoff` builds every result from a clean checkout to GDS, runs the full
 `signoff run` on it and then the project's own scripts, then builds the ECO
