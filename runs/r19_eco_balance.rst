@@ -142,3 +142,19 @@ mostly on M2 and M3. A next attempt would read the post-route extraction
 and split each leaf still over the limit (as the stage does on the ECO
 stage's extraction), then route and extract once more, about 1 h 40 min of
 routing at 12 threads.
+
+Weaknesses of the r18 and r19 stages, read in their code and not mended
+(each fix changes a stage input, so the post-route stage, about 2 h 15 min,
+would run again):
+
+- ``eco/post_route.tcl`` builds a new clock buffer and its net in three
+  places (``hang_on_new_leaves``, ``branch_for`` and the leaf split), each a
+  copy with small variations, and finds a net's driver in a loop of its own
+  in ``hang_on_new_leaves`` and ``branch_for`` beside the new ``leaf_driver``
+  procedure, which both could call.
+- ``eco/clock_balance.tcl`` finds the new buffers by the instance names
+  that ``eco/post_route.tcl`` gives them (``clkbuf_branch_eco_*``,
+  ``clkbuf_leaf_eco_*``); a rename there would leave them unswapped, which
+  the stage turns into an error only when it finds none at all.
+- The balance stage copies the 174 MB extraction into its folder because
+  the finish stage reads ``eco.spef`` from the folder that it runs in.
