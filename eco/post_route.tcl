@@ -393,8 +393,8 @@ proc hang_on_new_leaves {beyond} {
 hang_on_new_leaves $beyond
 
 set leaves_split 0
-foreach candidate $split_candidates {
-  lassign $candidate name worst
+proc split_leaf {name worst} {
+  global block is_new leaves_split
   set net [$block findNet $name]
   set driver [leaf_driver $net]
   set flops {}
@@ -411,7 +411,7 @@ foreach candidate $split_candidates {
   }
   if {$holds_new} {
     puts "leaf $name: a new flop joined it; not split"
-    continue
+    return
   }
   set far [lrange [lsort -integer -decreasing -index 0 $flops] 0 [expr {([llength $flops] + 1) / 2 - 1}]]
   set x 0
@@ -443,6 +443,9 @@ foreach candidate $split_candidates {
   puts [format "leaf %s: %.1f ps at SS; %d of its %d flops, %.1f to %.1f um from its driver, move to %s (%s) on %s" \
     $name $worst [llength $far] [llength $flops] [expr {[lindex $far end 0] / 1000.0}] [expr {[lindex $far 0 0] / 1000.0}] \
     [$split getName] [$buffer getName] [$parent getName]]
+}
+foreach candidate $split_candidates {
+  split_leaf {*}$candidate
 }
 
 # PARASITICS
@@ -545,6 +548,7 @@ set unwired [write_wired]
 set leaf_slew_limit 55.0
 merged_parasitics
 set second {}
+set given_up {}
 dict for {name leaf} $leaves {
   set worst 0
   set news {}
@@ -561,10 +565,24 @@ dict for {name leaf} $leaves {
   if {[llength $news] && $worst > $leaf_slew_limit} {
     puts [format "leaf %s: %.1f ps at SS with %d new flops, which move to new leaves" $name $worst [llength $news]]
     lappend second {*}$news
+    if {$worst > $leaf_split_limit} {
+      lappend given_up [list $name $worst]
+    }
   }
 }
+# A leaf that gives up its new flops here keeps only frozen flops, but its
+# wires are gone and the router takes it again on the signal layers. In run
+# r19 clknet_leaf_30_clk_regs (24 flops) did so and came back with 90 of its
+# 118 um on M2 and M3 (frozen route: 34 of 113 um): its far flops read 66.0
+# ps at TT against 48.0 ps in the frozen design and 60 allowed, with its
+# BUFx16f driver at 21.8 ps and the wire making the rest. It had read 109.1
+# ps at SS with its new flops. So such a leaf, where it read more than the
+# split limit above, is split by the same rule as a frozen leaf over it.
 if {[llength $second]} {
   hang_on_new_leaves $second
+  foreach candidate $given_up {
+    split_leaf {*}$candidate
+  }
   incr unwired [write_wired]
 }
 close $clock_report
