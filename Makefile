@@ -264,6 +264,13 @@ eco-increment-check:
 	  || { tail -20 $(ECO_BUILD)/increment_check.log; exit 1; }
 	$(ECO_BUILD)/increment_check/check
 
+# Each fault of eco/faults in its own patched copy must fail one of the two
+# overhead runs, the register run or the case run, which all pass without it.
+FAULT_TRIALS ?= $(ECO_BUILD)/fault_trials
+.PHONY: eco-fault-trials
+eco-fault-trials:
+	python3 eco/fault_trials.py -j $(THREADS) $(FAULT_TRIALS)
+
 eco-early:
 	$(MAKE) --no-print-directory eco-synth BUILD=$(ECO_BUILD) THREADS=$(THREADS)
 	signoff run signoff/$(DESIGN)_eco.toml --early $(ECO_BUILD)/patched/synth.v --out build/signoff-eco-early -j $(THREADS)

@@ -417,8 +417,8 @@ propagate of each span taken from its own bit alone) the check failed with
 ``make eco-function`` passed again (lock, design, bench 16 of 16, coverage
 3 of 3, mutants 2 of 2 with the one equivalent survivor) and so did ``make
 eco-early`` (its four checks). The fault trials
-below ran on the third patch and were not run again on the fourth or
-fifth. The ECO
+below ran by hand on the third patch; on the fifth they are scripted
+(``make eco-fault-trials``) and ran again. The ECO
 level's full sign-off run, with the bench on the RTL and on both netlists,
 coverage and mutants, is recorded with its figures in the run table
 (Doorway-TXS runs).
@@ -426,28 +426,56 @@ coverage and mutants, is recorded with its figures in the run table
 Fault trials
 ~~~~~~~~~~~~
 
-The ECO's own logic was also broken by hand in copies of the patched RTL,
-one fault a copy, outside sign-off. Each copy ran the two overhead runs,
-``test=registers`` and the case run of ``eco/design.json`` with Verilator.
-Without a fault all four pass.
+The ECO's own logic is also broken in copies of the patched RTL, one fault
+a copy, outside sign-off. Each fault is a diff in ``eco/faults/``, and
+``make eco-fault-trials`` (``eco/fault_trials.py``) makes its own patched
+copy as ``make eco-source`` does, builds the bench with Verilator as the
+copies check does, and runs the two overhead runs, ``test=registers`` and
+the case run of ``eco/design.json`` on the copy without a fault (all four
+must pass) and on each faulted copy. A run counts as failed only when it
+ends with the bench's own failure report; a crash, a time-out or an
+unparsed end fails the script, as does a fault that no run catches.
+CI does not run it (about 12 minutes at 2 threads, mostly the ten builds).
 
-===============================================  ==================================================
-fault                                            caught by
-===============================================  ==================================================
-``V`` advanced by the length alone               both overhead runs (the ``reset`` order at
-                                                 dequeue 4) and case dr1_mixed
-refill wire length without the overhead          both overhead runs (the ``reset`` order at
-                                                 dequeue 13) and case dr1_mixed
-front increment without the select at 2^14       cases overhead_max and wrap
-refill increment without the select at 2^14      cases overhead_max and wrap
-bit 21 of the front increment lost               cases boundary_front_high and wrap
-bit 21 of the refill increment lost              cases boundary_refill_high and wrap
-``OVERHEAD`` write never refused                 ``write`` (OKAY where SLVERR is required)
-``OVERHEAD`` write ignoring byte lane 0          ``write`` and ``test=registers``
-``enq_accept`` term of the refusal dropped       ``write``, races behind a discarded descriptor
-                                                 with ``E`` beginning a B cycle (OKAY where SLVERR
-                                                 is required)
-===============================================  ==================================================
+On the fifth patch, with the commit that adds the script, it printed ``FAULT TRIALS
+PASS: 9 of 9 faults caught, the unfaulted copy passes all 4 runs``. The
+four increment faults sit at the select after ``txs_top_increment`` on
+each path (the select dropped, or bit 21 of the module's output cut off);
+the module itself is compared with its expression for every input by
+``make eco-increment-check``. The ``OVERHEAD`` refusal is in two places
+since the fourth patch (the write enable and the SLVERR term), so that
+fault drops both. The script failed, as it should, on a diff that changes
+only a comment (reported as a surviving fault), on a diff whose context
+does not apply, and on a copy whose unfaulted run fails (an ``ENABLE1``
+write decoded at ``ENABLE0``).
+
+=============================================  ===============================  ==========================================
+fault (diff in ``eco/faults/``)                 runs that failed                 first failures
+=============================================  ===============================  ==========================================
+``V`` advanced by the length alone              both overhead runs, case run     ``reset`` order at dequeue 4, ``write``
+(``vtime_by_length``)                                                            at dequeue 5, case dr1_mixed
+refill wire length without the overhead         both overhead runs, case run     ``reset`` order at dequeue 13, ``write``
+(``refill_wire_without_overhead``)                                               at dequeue 12, case dr1_mixed
+front increment without the select at 2^14      ``reset,zero,max,cases``, case   cases overhead_max and wrap
+(``front_without_long_select``)                 run
+refill increment without the select at 2^14     ``reset,zero,max,cases``, case   cases overhead_max and wrap
+(``refill_without_long_select``)                run
+bit 21 of the front increment lost              ``reset,zero,max,cases``, case   cases boundary_front_high and wrap
+(``front_bit_21_lost``)                         run
+bit 21 of the refill increment lost             ``reset,zero,max,cases``, case   cases boundary_refill_high and wrap
+(``refill_bit_21_lost``)                        run
+``OVERHEAD`` write never refused                ``write,fairness``               OKAY where SLVERR is required
+(``overhead_never_refused``)
+``OVERHEAD`` write ignoring byte lane 0         ``write,fairness``,              read-back of 0x00C
+(``overhead_lane_ignored``)                     ``test=registers``
+``enq_accept`` term of the refusal dropped      ``write,fairness``               trial 54, behind a discarded descriptor
+(``refusal_without_enq_accept``)                                                 taken at -2, ``E`` beginning a B cycle
+=============================================  ===============================  ==========================================
+
+Every run not listed for a fault passed. The first failures are those of
+the third patch's trials. A run stops at the bench's limit of 20 errors,
+so the cases named are those that failed before it; later cases of that
+run may not have run.
 
 The ``enq_accept`` term survived the first trials, because every race then
 offered one descriptor alone, and the races behind a discarded descriptor

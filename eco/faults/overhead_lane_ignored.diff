@@ -1,0 +1,11 @@
+--- a/rtl/txs_config.sv
++++ b/rtl/txs_config.sv
+@@ -246,7 +246,7 @@
+   // register_write is start & req_write, and a write is refused exactly when
+   // the scheduler holds a descriptor. This keeps the error and start terms
+   // off the enable's path from the register port's address.
+-  assign overhead_write = start & req_write & (byte_address == ADDR_OVERHEAD) & req_wstrb[0] & scheduler_empty;
++  assign overhead_write = start & req_write & (byte_address == ADDR_OVERHEAD) & scheduler_empty;
+ 
+   always_ff @(posedge clk) begin
+     if (srst) begin

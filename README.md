@@ -120,7 +120,10 @@ RTL, testbench and model changes are patches in `eco/`, which
   with kept levels, in the patched copy of `txs_tag_unit.sv`), and `make
   eco-increment-check` compares it with the expression that it replaced for
   all 2^27 inputs. CI runs the level's bench, coverage and mutants, that
-  check and the early check. The testbench's runs and fault trials are in
+  check and the early check. `make eco-fault-trials` breaks the ECO's own
+  logic in nine copies, one fault each, and on the fifth patch every fault
+  fails one of the bench's runs (9 of 9 caught; not in CI, about 12 min at
+  2 threads). The testbench's runs and fault trials are in
   doc/verification.rst.
 - Netlist edit: `eco/eco_netlist.py` copies the changed registers' cones of
   the patched synthesis into the frozen final database and synthesis
