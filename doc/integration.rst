@@ -17,15 +17,10 @@ per-packet overhead added (specification, section "Per-packet overhead
 (ECO)"). It keeps the outline, the pins and the targets, so everything on
 this page applies to both, except the figures measured on the frozen
 database. The frozen database is signed off by run r11, with setup at
-+2.1 ps at SS and hold at +0.8 ps at FF in both modes. The ECO database of
-run r19 is not signed off: setup (+2.6 ps at SS), hold (+4.4 ps at FF) and
-data slew pass in both modes, but clock slew reads 65.97 ps at TT on 2 of
-its 12,964 register clock pins against 60 ps (sign-off's verdict ``SIGNOFF
-OPEN``, the item listed in ``signoff/pending``). Its timing views hold those
-figures; a top that takes them should allow for the slower clock edges at
-those 2 flops (``u_selector.select_time_front[14]`` and
-``u_selector.u_start_list.waiting_valid``, both on
-``clknet_leaf_30_clk_regs``) until the level passes sign-off.
++2.1 ps at SS and hold at +0.8 ps at FF in both modes. The ECO database is
+signed off by run r20 (sign-off's verdict ``SIGNOFF PASS``), with setup at
++2.0 ps at SS and hold at +4.4 ps at FF in both modes, and clock slew, data
+slew and capacitance within their limits at every corner.
 
 ==========  ==========================  ===============================================
 database    build folder                ``ID`` register (48 flows)

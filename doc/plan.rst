@@ -904,7 +904,15 @@ shows, so that no repair rests on estimated wires alone:
   its BUFx16f gave 63.4 ps. The global router keeps only non-leaf clock
   nets to the clock layers, so routing such a leaf again promises nothing.
   Where the wire sets the slew a pin reads 3% to 6% more at SS than at TT
-  on run r17's extraction, so 61 ps at SS is 57 to 59 ps at TT.
+  on run r17's extraction, so 61 ps at SS is 57 to 59 ps at TT. A leaf
+  whose new flops all move to new leaves on the merged parasitics (above)
+  keeps only frozen flops, but its wires are gone and the router takes it
+  again; where it read more than 61 ps at SS with its new flops, it is
+  split the same way once they have moved. In run r19
+  ``clknet_leaf_30_clk_regs`` (24 flops) gave up its new flops, came back
+  with 90 of its 118 um on M2 and M3 (34 of 113 um in the frozen route)
+  and read 66.0 ps at TT against 48.0 ps frozen, its BUFx16f driver's
+  output at 21.8 ps and the wire making the rest.
 - Three rounds of repairs on merged parasitics, as in the edit stage: each
   net that keeps its wires and pins takes the extraction, each other net
   the global router's estimate. Slew and capacitance are repaired within
@@ -932,7 +940,12 @@ with the branches and the split, the stage reached +2.3 ps setup and
 leaf's halves read 21.2 and 16.9 ps, and two frozen flops of
 ``clknet_leaf_30_clk_regs`` stay over the limit (66.0 ps): that leaf gave
 up its two new flops, so this stage routed it again, with 90 of its 118 um
-on M2 and M3 (34 of 113 um in the frozen route).
+on M2 and M3 (34 of 113 um in the frozen route). In run r20, with the
+split of leaves that give up their new flops, that leaf and
+``clknet_leaf_9_clk_regs`` were split, 48 cells were added and 140 nets
+routed again; the stage reached +2.2 ps setup and +4.0 ps hold on its
+extraction, leaf 30's halves read 18.9 and 38.9 ps at TT, and sign-off's
+clock slew check passes.
 
 Clock balance of the new buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

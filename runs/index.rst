@@ -23,6 +23,7 @@ r16    72e577d     ECO level, full   -0.075     -0.64      -0.005  n/a       0  
 r17    7103ce2     ECO level, full   +0.005     0.00       +0.004  n/a       0      12,493.1        r17_eco_post.rst
 r18    37fc88d     ECO level, full   +0.002     0.00       +0.004  n/a       0      12,495.1        r18_eco_post.rst
 r19    896e049     ECO level, full   +0.003     0.00       +0.004  n/a       0      12,495.1        r19_eco_balance.rst
+r20    989a72e     ECO level, full   +0.002     0.00       +0.004  n/a       0      12,496.1        r20_eco_split.rst
 =====  ==========  ================  =========  =========  ======  ========  =====  ==============  =============================
 
 Setup figures are at SS with 5% derates and the specified uncertainty, and
@@ -61,6 +62,8 @@ its figures are the full sign-off's (``SIGNOFF OPEN``, clock slew at TT
 open on 2 pins; the project's clock tree script failed on skew). r19 is
 r18's database after the clock balance stage: its figures are the full
 sign-off's (``SIGNOFF OPEN``, clock slew at TT open on 2 pins; every own
-script passes). r01 used
+script passes). r20 is its seventh, with the split of leaves that give up
+their new flops in the post-route stage: its figures are the full
+sign-off's (``SIGNOFF PASS``; every own script passes). r01 used
 the working tree just before its commit; r02 used that of its commit without
 the expiry change in the flow state unit.

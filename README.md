@@ -20,14 +20,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 There are two levels. The frozen design (`doorway_txs`) is signed off. The
 per-packet overhead of the requirements' ECO item is a second level
 (`doorway_txs_eco`) on the frozen design's final database. Its routed
-database (run r19) is **not signed off**: sign-off's verdict on it is
-`SIGNOFF OPEN doorway_txs_eco (not signed off): 28 passed; open: clocks`.
-Setup, hold and data slew pass, and so does every own script; clock slew
-at TT misses on 2 of 12,964 register clock pins (65.97 ps against 60 ps),
-listed in `signoff/pending`. Its state is in the section after the frozen
+database (run r20) is **signed off**: sign-off's verdict on it is
+`SIGNOFF PASS doorway_txs_eco: 29 passed`, every own script passes (9 of
+9, among them 99.45% of the start database's standard cells unmoved), and
+`signoff/pending` is empty. Its state is in the section after the frozen
 design's table. Release 1.0 is commit 5664adb, with run r17's ECO database
-(9 pins over); release 1.1 is commit 103611f, with run r19's (release
-notes: doc/release.rst).
+(clock slew over on 9 pins); release 1.1 is commit 103611f, with run r19's
+(2 pins over); release 1.2 is the commit of run r20's record, with run
+r20's (release notes: doc/release.rst).
 
 ### Frozen design
 
@@ -252,34 +252,51 @@ RTL, testbench and model changes are patches in `eco/`, which
   tolerance: the open clock-slew item fails there, since the release bars
   allow nothing open. The frozen level's, run beside them, give `SIGNOFF
   PASS doorway_txs: 29 passed` (doc/release.rst, release 1.1).
-- Open: the clock slew of r19. Four different attempts have missed it
-  (r15's first sibling, r16's lightest leaf, r17's new leaves on the routed
-  database, r18's branches and split), each with fewer pins over (13, 37,
-  9, 2); what limits it is that the post-route stage's router routes a
-  leaf that gives up its new flops again on the signal layers (record of
-  r19, "What is left"). Also open: a full `make signoff` of the release
-  commit from a clean checkout. Runs r13 and r14 were stopped in their routers
+- Run r20 (commit 989a72e, [runs/r20_eco_split.rst](runs/r20_eco_split.rst),
+  picture `runs/r20_final.png`): the post-route stage also splits a leaf
+  that gives up its new flops there, where it read over the split limit
+  (61 ps at SS) with them, since the router takes such a leaf again on the
+  signal layers (plan, section "Repairs on the routed database"). Two
+  leaves were split (`clknet_leaf_30_clk_regs`, r19's 2 pins over, now
+  18.9 and 38.9 ps at TT in its halves, and `clknet_leaf_9_clk_regs`); 48
+  cells added, 140 nets routed again (0 violations, 1 h 12 min of routing
+  at 12 threads). `make signoff-eco THREADS=10 SIGNOFF_ARGS=--record`,
+  after the two clock-slew rows were taken out of `signoff/pending` (the
+  first run failed only on them: nothing failed under them), gives
+  `SIGNOFF PASS doorway_txs_eco: 29 passed`: setup at SS +2.0 ps and hold
+  at FF +4.4 ps in both modes, clock slew passes (a reading of the extraction
+  outside the project's scripts gives 57.3 ps at worst, on a frozen leaf), and `frozen`, `rtl`, `equiv`,
+  `gatesim`, `lvs`, `drc`, `routing`, `ir`, `power`, `bench`, `coverage`
+  and `mutants` pass. The project's own scripts pass (9 of 9): unmoved
+  share 99.45% (130 moved, 300 removed), SLVT share 19.47%, clk insertion
+  338.4 ps at SS with 57.2 ps skew (56.5 ps at FF), chains and scan flush.
+  Its hand-off views (`make handoff-views BUILD=build/doorway_txs_eco
+  SIGNOFF_OUT=build/signoff-eco THREADS=4`): 13 of 13 sessions passed (SS
+  setup +1.98 ps, FF hold +4.37 ps in func, as sign-off gives). Its release
+  bars and the frozen level's are in doc/release.rst, release 1.2.
+- Open: a full `make signoff` of the release commit from a clean checkout
+  (about 9 h 35 min of stages in a row; not run). Runs r13 and r14 were stopped in their routers
   ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst),
   [runs/r14_eco_level.rst](runs/r14_eco_level.rst)).
 
-The ECO level's targets against run r19 (the build of commit 896e049, full
+The ECO level's targets against run r20 (the build of commit 989a72e, full
 sign-off run and own scripts):
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, func and shift | 0 ps | +2.6 ps | r19, 896e049 |
-| hold at FF, func and shift | 0 ps | +4.4 ps | r19, 896e049 |
-| data slew and capacitance | 0.32 ns | pass at every corner | r19, 896e049 |
-| clock slew at register pins | 60 ps at TT | 65.97 ps on 2 pins | r19, 896e049, **miss** |
-| clock insertion, clk / axi_clk | 350 ps / 420 ps | 338.4 ps / 311.4 ps at SS | r19, 896e049 |
-| clock skew | 80 ps | 57.2 ps at SS, 63.1 ps at FF (clk); 3.8 ps (axi_clk) | r19, 896e049 |
-| standard cells unmoved | at least 97% | 99.45% | r19, 896e049 |
-| SLVT share | at most 28% of cells | 19.47% | r19, 896e049 |
-| static IR drop | 3% | 2.73% (17.2 mV) | r19, 896e049 |
-| power (workload, SS) | no limit | 88.7 mW | r19, 896e049 |
-| outline, pins, pin order | as the frozen design | kept (sign-off's `frozen` check) | r19, 896e049 |
-| router violations, DRC, LVS | 0, sign-off | 0, pass, pass | r18 (router), r19, 896e049 |
-| dequeue / enqueue cycles per descriptor, idle latency | 2.0 / 2.0 / 12 cycles | 2.0 / 2.0 / 10 | r19, 896e049 |
+| setup at SS, func and shift | 0 ps | +2.0 ps | r20, 989a72e |
+| hold at FF, func and shift | 0 ps | +4.4 ps | r20, 989a72e |
+| data slew and capacitance | 0.32 ns | pass at every corner | r20, 989a72e |
+| clock slew at register pins | 60 ps at TT | pass (sign-off's `clocks` check) | r20, 989a72e |
+| clock insertion, clk / axi_clk | 350 ps / 420 ps | 338.4 ps / 311.4 ps at SS | r20, 989a72e |
+| clock skew | 80 ps | 57.2 ps at SS, 56.5 ps at FF (clk); 3.8 ps (axi_clk) | r20, 989a72e |
+| standard cells unmoved | at least 97% | 99.45% | r20, 989a72e |
+| SLVT share | at most 28% of cells | 19.47% | r20, 989a72e |
+| static IR drop | 3% | 2.73% (17.2 mV) | r20, 989a72e |
+| power (workload, SS) | no limit | 88.7 mW | r20, 989a72e |
+| outline, pins, pin order | as the frozen design | kept (sign-off's `frozen` check) | r20, 989a72e |
+| router violations, DRC, LVS | 0, sign-off | 0, pass, pass | r20, 989a72e |
+| dequeue / enqueue cycles per descriptor, idle latency | 2.0 / 2.0 / 12 cycles | 2.0 / 2.0 / 10 | r20, 989a72e |
 
 FLOWS is 48: the first synthesis at 64 flows gave 90,031 cells, so the sizing
 rule takes the low end of the accepted range (run r01). The planned size is
@@ -353,7 +370,8 @@ of commit 896e049 with an empty HOME then passed 11 of 11 steps of
 `.ci/run` in 1,201 s (20 min 1 s; place step 1,119 s, of which synthesis
 180 s and the place stage 866 s; the lanes of checks ended after 282 s and
 749 s), while for its first 8 minutes the machine also ran a release-bars
-run of 3 threads; that run's share of the time was not measured.
+run of 3 threads; that run's share of the time was not measured. The
+landing of commit 6d55c98 (the same steps) took 1,075 s.
 
 `make signoff` builds every result from a clean checkout to GDS, runs the full
 `signoff run` on it and then the project's own scripts, then builds the ECO
@@ -383,9 +401,10 @@ stages; a run repeats exactly only at the same counts.
 | `make clock-tree` | insertion delay and skew of both clocks at SS and FF |
 | `make slvt-share`, `utilization` | the SLVT share of the cells and the utilization against the floorplan |
 | `make signoff` | all of the above from the final database, with the full sign-off run |
-| `make eco-level` | the ECO level in `build/doorway_txs_eco`: patched copy (`eco-source`), its synthesis (`eco-synth`), the netlist edit (`eco-netlist`), placement and setup repair of the new cells with the changed nets' wires taken off, and those of nets with a frozen wire point on a router worker's edge inside a pin (`eco-edit`), then the frozen flow's ECO stage (repair and routing of the changed nets), the level's repairs on that routed database in `post/` (`eco-post`: new flops' clock leaves and branches, split of frozen leaves over the limit, slew, setup and hold on the extraction, changed nets routed again), the RVT cells for the new clock buffers in `balance/` (`eco-balance`), finish and GDS stages, at `ECO_THREADS` (12) |
+| `make eco-level` | the ECO level in `build/doorway_txs_eco`: patched copy (`eco-source`), its synthesis (`eco-synth`), the netlist edit (`eco-netlist`), placement and setup repair of the new cells with the changed nets' wires taken off, and those of nets with a frozen wire point on a router worker's edge inside a pin (`eco-edit`), then the frozen flow's ECO stage (repair and routing of the changed nets), the level's repairs on that routed database in `post/` (`eco-post`: new flops' clock leaves and branches, split of frozen leaves over the limit and of leaves that give up their new flops, slew, setup and hold on the extraction, changed nets routed again), the RVT cells for the new clock buffers in `balance/` (`eco-balance`), finish and GDS stages, at `ECO_THREADS` (12) |
 | `make signoff-eco` | the ECO level's sign-off run and own scripts, with the unmoved share |
 | `make eco-function`, `eco-early` | the ECO level's checks in CI |
+| `make eco-fault-trials` | the nine faults of `eco/faults/`, each in its own patched copy, against four of the level's bench runs (not in CI) |
 | `make handoff` | the hand-off views of both final databases in each level's `handoff` folder (after `make signoff`); `make handoff-views BUILD=...` one |
 | `make unmoved-share START_DB=... DB=...` | the share of the start database's standard cells left in place (the ECO's 97% target) |
 
