@@ -1,6 +1,69 @@
 Doorway-TXS release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 2e4567e of ``main``: release 1.1 with the ECO
+level's database of run r20 in place of run r19's. The frozen design, its
+database and its sign-off are those of release 1.0. Commits after it change
+only records and documents, and each names what it changes.
+
+=====================  ============================  ==============================  ==============================================
+level                  database                      sign-off                        verdict
+=====================  ============================  ==============================  ==============================================
+``doorway_txs``        ``build/doorway_txs``         run r11 (commit ccabc96),       ``SIGNOFF PASS doorway_txs: 28 passed``:
+(frozen)                                             runs/r11_signoff.rst            signed off
+``doorway_txs_eco``    ``build/doorway_txs_eco``     run r20 (commit 989a72e),       ``SIGNOFF PASS doorway_txs_eco: 29 passed``:
+(ECO)                                                runs/r20_eco_split.rst          signed off
+=====================  ============================  ==============================  ==============================================
+
+Both levels are **signed off**, and ``signoff/pending`` is empty. What
+changed in the ECO level since release 1.1: the post-route stage also
+splits a leaf that gives up its new flops there, where it read over the
+split limit with them, since the router takes such a leaf again on the
+signal layers (run r20; plan, section "Repairs on the routed database").
+Against r19: clock slew at TT passes (r19: 65.97 ps on 2 pins against
+60 ps), setup +2.0 ps (r19: +2.6), hold +4.4 ps (+4.4), clk skew 57.2 ps at
+SS (57.2) and 56.5 ps at FF (63.1), insertion 338.4 ps (338.4), unmoved
+share 99.45% as before, 48 cells added by the post-route stage (41).
+
+Release bars and hand-off views of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ECO level, on run r20's database: ``signoff run
+  signoff/doorway_txs_eco.toml -D build=build/doorway_txs_eco --release -j 6
+  --out build/signoff-eco-release``, with the sign-off configuration,
+  pending list and record of the release commit, gives ``SIGNOFF PASS
+  doorway_txs_eco: 30 passed; not applicable: antenna, rebuilt, levels,
+  faults`` (record 18 of 18 figures within tolerance).
+- frozen level, on run r11's database, in the same hour: ``signoff run
+  signoff/doorway_txs.toml -D build=build/doorway_txs --release -j 3 --out
+  build/signoff-release-1.2`` gives ``SIGNOFF PASS doorway_txs: 29
+  passed`` (record 18 of 18).
+- Hand-off views of the ECO database (run r20): ``make handoff-views
+  BUILD=build/doorway_txs_eco SIGNOFF_OUT=build/signoff-eco THREADS=4``,
+  13 of 13 sessions passed (SS setup +1.98 ps, FF hold +4.37 ps in
+  ``func``, as sign-off gives), with the SPEF from the level's
+  ``final.spef``. The frozen database's views are release 1.0's.
+
+Open at release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- A full ``make signoff`` of the release commit from a clean checkout.
+  Its stages in a row take about 9 h 35 min (the frozen flow to GDS about
+  3 h 15 min at 8 threads, its sign-off about 30 min, the ECO level's
+  stages about 5 h 20 min at 12 threads, its sign-off about 30 min; the
+  stage logs of runs r11 and r16 to r20). A clean clone of commit 2e4567e
+  began ``make signoff THREADS=8`` in a cache folder of its own; it had
+  not ended at this writing, and its stages resume from the last saved one.
+- CI time: the landing of commit 6d55c98 took 1,075 s against the
+  20-minute aim; a clean clone of commit 896e049 took 1,201 s beside a
+  3-thread run.
+- The weaknesses listed in run r20's record, section "What is left", and
+  in the verification page's known gaps of the ECO level.
+
+
 Release 1.1
 -----------
 
@@ -14,8 +77,8 @@ level                  database                      sign-off                   
 =====================  ============================  ==============================  ==============================================
 ``doorway_txs``        ``build/doorway_txs``         run r11 (commit ccabc96),       ``SIGNOFF PASS doorway_txs: 28 passed``:
 (frozen)                                             runs/r11_signoff.rst            signed off
-``doorway_txs_eco``    ``build/doorway_txs_eco``     run r19 (commit 896e049),       ``SIGNOFF OPEN doorway_txs_eco (not signed
-(ECO)                                                runs/r19_eco_balance.rst        off): 28 passed; open: clocks``
+``doorway_txs_eco``    ``build/doorway_txs_eco``     run r19 (commit 896e049),       ``SIGNOFF OPEN``: 28 passed; open:
+(ECO)                                                runs/r19_eco_balance.rst        clocks (not signed off)
 =====================  ============================  ==============================  ==============================================
 
 What changed in the ECO level since release 1.0: the post-route stage hangs
@@ -90,8 +153,8 @@ level                  database                      sign-off                   
 =====================  ============================  ==============================  ==============================================
 ``doorway_txs``        ``build/doorway_txs``         run r11 (commit ccabc96),       ``SIGNOFF PASS doorway_txs: 28 passed``:
 (frozen)                                             runs/r11_signoff.rst            signed off
-``doorway_txs_eco``    ``build/doorway_txs_eco``     run r17 (commit 7103ce2),       ``SIGNOFF OPEN doorway_txs_eco (not signed
-(ECO)                                                runs/r17_eco_post.rst           off): 28 passed; open: clocks``
+``doorway_txs_eco``    ``build/doorway_txs_eco``     run r17 (commit 7103ce2),       ``SIGNOFF OPEN``: 28 passed; open:
+(ECO)                                                runs/r17_eco_post.rst           clocks (not signed off)
 =====================  ============================  ==============================  ==============================================
 
 The ECO level is **not signed off**. Setup (+5.3 ps at SS), hold (+3.9 ps at

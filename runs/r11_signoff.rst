@@ -1,5 +1,5 @@
 Run r11: make signoff with the selection-loop change and the closure fixes
-=========================================================================
+==========================================================================
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` of commit 107596e in the
 project's checkout, every stage at THREADS = 8. Synthesis to the route stage

@@ -1,5 +1,5 @@
 Run r16: the per-packet overhead ECO, fifth patch, edit repairs on merged parasitics
-===================================================================================
+====================================================================================
 
 ``make eco-level`` (``ECO_THREADS`` = 12) in the build folder that holds run
 r11's final database, on commit 72e577d (the later commits c9c49e1 and
@@ -96,22 +96,22 @@ The ECO stage repaired on the merged parasitics of ``route.spef`` and
 changed 9 cells and 18 nets; its global route then routed every net without
 wires, and the detailed router ran (12 threads):
 
-====  ================  ==========  ==========
-pass  kind              wall time   violations
-====  ================  ==========  ==========
-0     optimization      31 min 12 s 20,896
-1     optimization      31 min 37 s 3,530
-2     optimization      20 min 39 s 2,771
-3     optimization      15 min 22 s 265
-4     optimization      4 min 35 s  112
-5     optimization      4 min 2 s   65
-6     guides tiles      8 min 21 s  65
-7     stubborn tiles    11 min 0 s  12
-8     guides tiles      4 min 9 s   6
-9     guides tiles      3 min 55 s  6
-10    guides tiles      3 min 12 s  6
-11    stubborn tiles    4 min 50 s  0
-====  ================  ==========  ==========
+====  ================  ============  ==========
+pass  kind              wall time     violations
+====  ================  ============  ==========
+0     optimization      31 min 12 s   20,896
+1     optimization      31 min 37 s   3,530
+2     optimization      20 min 39 s   2,771
+3     optimization      15 min 22 s   265
+4     optimization      4 min 35 s    112
+5     optimization      4 min 2 s     65
+6     guides tiles      8 min 21 s    65
+7     stubborn tiles    11 min 0 s    12
+8     guides tiles      4 min 9 s     6
+9     guides tiles      3 min 55 s    6
+10    guides tiles      3 min 12 s    6
+11    stubborn tiles    4 min 50 s    0
+====  ================  ============  ==========
 
 The router took 2 h 23 min 4 s (38.0 GB at its peak); the whole ``make
 eco-level``, from the patched synthesis to the GDS, 3 h 12 min. Its report::

@@ -82,18 +82,18 @@ The stage's report::
 
 Detailed router (12 threads), 107 nets among the wires that stay:
 
-====  ================  ==========  ==========
-pass  kind              wall time   violations
-====  ================  ==========  ==========
-0     optimization      29 min 34 s 2,247
-1     optimization      25 min 58 s 984
-2     optimization      12 min 53 s 962
-3     optimization      12 min 14 s 21
-4     guides tiles      3 min 40 s  18
-5     guides tiles      2 min 45 s  16
-6     guides tiles      2 min 56 s  16
-7     stubborn tiles    8 min 14 s  0
-====  ================  ==========  ==========
+====  ================  ============  ==========
+pass  kind              wall time     violations
+====  ================  ============  ==========
+0     optimization      29 min 34 s   2,247
+1     optimization      25 min 58 s   984
+2     optimization      12 min 53 s   962
+3     optimization      12 min 14 s   21
+4     guides tiles      3 min 40 s    18
+5     guides tiles      2 min 45 s    16
+6     guides tiles      2 min 56 s    16
+7     stubborn tiles    8 min 14 s    0
+====  ================  ============  ==========
 
 The router took 1 h 38 min 18 s (39.5 GB at its peak), the whole stage
 2 h 4 min, and finish and GDS 6 min more. Each pass visits the whole die, so

@@ -1,5 +1,5 @@
 Run r18: clock branches and a split leaf in the ECO level's post-route stage
-===========================================================================
+============================================================================
 
 ``make eco-level`` (``ECO_THREADS`` = 12) in the build folder that holds run
 r11's final database and run r16's ECO stages, on commit 37fc88d. Every
@@ -15,17 +15,17 @@ Run r17 left 9 register clock pins over 60 ps at TT. Reading r17's
 database and the frozen one (project scripts in a scratch folder, one TT
 corner loaded, the level's ``final.spef`` and the frozen ``eco.spef``):
 
-================================================  ==========  ==========
-net                                               frozen      r17
-================================================  ==========  ==========
-``clknet_2_2_0_clk_regs``: loads, cap             13, 35.4 fF 15, 40.9 fF
-  its worst load pin at TT                        81.2 ps     110.1 ps
-  input of ``clkbuf_leaf_30_clk_regs`` at TT      73.7 ps     94.6 ps
-``clknet_leaf_30_clk_regs``: worst flop at TT     48.0 ps     67.3 ps
-``clknet_3_0_0_u_selector.bypass_clock``: cap     16.1 fF     14.5 fF
-  wire on M2 and M3, of 90 um                     49 um       84 um
-  worst flop at TT (driver input 28 ps in both)   53.6 ps     64.0 ps
-================================================  ==========  ==========
+================================================  ============  ============
+net                                               frozen        r17
+================================================  ============  ============
+``clknet_2_2_0_clk_regs``: loads, cap             13, 35.4 fF   15, 40.9 fF
+  its worst load pin at TT                        81.2 ps       110.1 ps
+  input of ``clkbuf_leaf_30_clk_regs`` at TT      73.7 ps       94.6 ps
+``clknet_leaf_30_clk_regs``: worst flop at TT     48.0 ps       67.3 ps
+``clknet_3_0_0_u_selector.bypass_clock``: cap     16.1 fF       14.5 fF
+  wire on M2 and M3, of 90 um                     49 um         84 um
+  worst flop at TT (driver input 28 ps in both)   53.6 ps       64.0 ps
+================================================  ============  ============
 
 Two new leaves (BUFx8) had joined the long trunk ``clknet_2_2_0_clk_regs``;
 the bypass leaf, which holds no new flop, had been routed again by the ECO
@@ -96,17 +96,17 @@ see an earlier clock than on r17's leaves. One driver was sized up for slew
 
 Detailed router (12 threads), 128 nets among the wires that stay:
 
-====  ================  ==========  ==========
-pass  kind              wall time   violations
-====  ================  ==========  ==========
-0     optimization      32 min 41 s 2,320
-1     optimization      29 min 39 s 955
-2     optimization      14 min 48 s 956
-3     optimization      13 min 18 s 12
-4     guides tiles      2 min 21 s  4
-5     guides tiles      1 min 31 s  4
-6     stubborn tiles    6 min 49 s  0
-====  ================  ==========  ==========
+====  ================  ============  ==========
+pass  kind              wall time     violations
+====  ================  ============  ==========
+0     optimization      32 min 41 s   2,320
+1     optimization      29 min 39 s   955
+2     optimization      14 min 48 s   956
+3     optimization      13 min 18 s   12
+4     guides tiles      2 min 21 s    4
+5     guides tiles      1 min 31 s    4
+6     stubborn tiles    6 min 49 s    0
+====  ================  ============  ==========
 
 The router took 1 h 41 min (37.6 GB at its peak), the whole stage 2 h 13
 min, finish and GDS 2 min more. The stage's extraction::

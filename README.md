@@ -26,8 +26,8 @@ database (run r20) is **signed off**: sign-off's verdict on it is
 `signoff/pending` is empty. Its state is in the section after the frozen
 design's table. Release 1.0 is commit 5664adb, with run r17's ECO database
 (clock slew over on 9 pins); release 1.1 is commit 103611f, with run r19's
-(2 pins over); release 1.2 is the commit of run r20's record, with run
-r20's (release notes: doc/release.rst).
+(2 pins over); release 1.2 is commit 2e4567e, with
+run r20's, both levels signed off (release notes: doc/release.rst).
 
 ### Frozen design
 
