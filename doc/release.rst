@@ -55,8 +55,17 @@ Open at release 1.2
   3 h 15 min at 8 threads, its sign-off about 30 min, the ECO level's
   stages about 5 h 20 min at 12 threads, its sign-off about 30 min; the
   stage logs of runs r11 and r16 to r20). A clean clone of commit 2e4567e
-  began ``make signoff THREADS=8`` in a cache folder of its own; it had
-  not ended at this writing, and its stages resume from the last saved one.
+  ran ``make signoff THREADS=8`` in a cache folder of its own from 18:20
+  to 21:23 and was then stopped in the frozen level's own scripts (after
+  four-state and the chain trace, in the scan flush), so the ECO level's
+  stages did not start. Its frozen stages wrote place, CTS, stitch, route,
+  ECO and final databases, final netlist and DEF byte for byte those of
+  run r11 (the route extraction differs only in its date line; the GDS has
+  the same size and differs in 1,728 bytes, not read further), its router
+  passes left r11's violation counts (23,831 to 0), and its sign-off run
+  gave ``SIGNOFF PASS doorway_txs: 28 passed`` with the record check 18 of
+  18 within the tolerance of runs/signoff.csv (lock not applicable in that
+  folder). Its saved stages resume in a later run.
 - CI time: the landing of commit 6d55c98 took 1,075 s against the
   20-minute aim; a clean clone of commit 896e049 took 1,201 s beside a
   3-thread run.

@@ -275,7 +275,12 @@ RTL, testbench and model changes are patches in `eco/`, which
   setup +1.98 ps, FF hold +4.37 ps in func, as sign-off gives). Its release
   bars and the frozen level's are in doc/release.rst, release 1.2.
 - Open: a full `make signoff` of the release commit from a clean checkout
-  (about 9 h 35 min of stages in a row; not run). Runs r13 and r14 were stopped in their routers
+  (about 9 h 35 min of stages in a row). A clean clone of commit 2e4567e
+  ran it at THREADS = 8 for 3 h 3 min and was stopped in the frozen
+  level's own scripts: its frozen databases up to the final one are byte
+  for byte run r11's, and its sign-off run gave `SIGNOFF PASS doorway_txs:
+  28 passed` (record 18 of 18 within tolerance); the ECO level's stages
+  did not start (doc/release.rst, release 1.2). Runs r13 and r14 were stopped in their routers
   ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst),
   [runs/r14_eco_level.rst](runs/r14_eco_level.rst)).
 
