@@ -908,11 +908,10 @@ shows, so that no repair rests on estimated wires alone:
   whose new flops all move to new leaves on the merged parasitics (above)
   keeps only frozen flops, but its wires are gone and the router takes it
   again; where it read more than 61 ps at SS with its new flops, it is
-  split the same way once they have moved. In run r19
-  ``clknet_leaf_30_clk_regs`` (24 flops) gave up its new flops, came back
-  with 90 of its 118 um on M2 and M3 (34 of 113 um in the frozen route)
-  and read 66.0 ps at TT against 48.0 ps frozen, its BUFx16f driver's
-  output at 21.8 ps and the wire making the rest.
+  split the same way once they have moved (run r19's
+  ``clknet_leaf_30_clk_regs``, below: 66.0 ps at TT against 48.0 ps
+  frozen, its BUFx16f driver's output at 21.8 ps and the wire making the
+  rest).
 - Three rounds of repairs on merged parasitics, as in the edit stage: each
   net that keeps its wires and pins takes the extraction, each other net
   the global router's estimate. Slew and capacitance are repaired within

@@ -264,10 +264,10 @@ RTL, testbench and model changes are patches in `eco/`, which
   after the two clock-slew rows were taken out of `signoff/pending` (the
   first run failed only on them: nothing failed under them), gives
   `SIGNOFF PASS doorway_txs_eco: 29 passed`: setup at SS +2.0 ps and hold
-  at FF +4.4 ps in both modes, clock slew passes (a reading of the extraction
-  outside the project's scripts gives 57.3 ps at worst, on a frozen leaf), and `frozen`, `rtl`, `equiv`,
-  `gatesim`, `lvs`, `drc`, `routing`, `ir`, `power`, `bench`, `coverage`
-  and `mutants` pass. The project's own scripts pass (9 of 9): unmoved
+  at FF +4.4 ps in both modes, clock slew passes (a reading of the
+  extraction outside the project's scripts gives 57.3 ps at worst, on a
+  frozen leaf), and `frozen`, `rtl`, `equiv`, `gatesim`, `lvs`, `drc`,
+  `routing`, `ir`, `power`, `bench`, `coverage` and `mutants` pass. The project's own scripts pass (9 of 9): unmoved
   share 99.45% (130 moved, 300 removed), SLVT share 19.47%, clk insertion
   338.4 ps at SS with 57.2 ps skew (56.5 ps at FF), chains and scan flush.
   Its hand-off views (`make handoff-views BUILD=build/doorway_txs_eco
@@ -280,7 +280,8 @@ RTL, testbench and model changes are patches in `eco/`, which
   level's own scripts: its frozen databases up to the final one are byte
   for byte run r11's, and its sign-off run gave `SIGNOFF PASS doorway_txs:
   28 passed` (record 18 of 18 within tolerance); the ECO level's stages
-  did not start (doc/release.rst, release 1.2). Runs r13 and r14 were stopped in their routers
+  did not start (doc/release.rst, release 1.2). Runs r13 and r14 were
+  stopped in their routers
   ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst),
   [runs/r14_eco_level.rst](runs/r14_eco_level.rst)).
 
