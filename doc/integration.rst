@@ -123,6 +123,15 @@ The ``axi_clk`` tree is delayed at its root so that its registers are clocked
 with those of ``clk``. The chip should balance its tree to the two pins, not
 to the registers inside, because the views already contain this insertion.
 
+Hold inside the block was signed off with ``clk`` and ``axi_clk`` driven by a
+BUFx4_ASAP7_75t_R at the pins, like every other input, and with the block's
+own extraction. Its margin at FF is small: 0.8 ps on the frozen database and
+4.4 ps on the ECO database. A slower clock edge at the pins was not timed,
+and the Liberty views do not contain the paths inside the block, so chip
+timing on the views cannot see a change there. The clock pins should see an
+edge no slower than that driver's, and chip timing that reads the block flat
+(its netlist with ``doorway_txs.spef``) should check hold inside it again.
+
 Resets
 ------
 
