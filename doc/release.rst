@@ -47,30 +47,30 @@ Release bars and hand-off views of 1.2
   ``func``, as sign-off gives), with the SPEF from the level's
   ``final.spef``. The frozen database's views are release 1.0's.
 
+Clean-checkout build of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clone of commit 2e4567e in a cache folder of its own ran ``make signoff
+THREADS=8`` to its end (run r21, runs/r21_clean_build.rst), in two parts:
+from Dec 27, 18:20 to 21:22, stopped in the frozen level's own scripts, and
+from 21:39 to Dec 28, 02:17 on the saved stages (7 h 40 min in all). It
+ends with ``9 passed, 0 failed``: ``SIGNOFF PASS doorway_txs: 28 passed``
+and ``SIGNOFF PASS doorway_txs_eco: 29 passed``, each with the record
+check 18 of 18 within tolerance (``lock`` not applicable in that folder,
+which has no lock of the limits beside it), and every own script of both
+levels passes (clk skew 46.0 and 57.2 ps at SS, unmoved share 99.45%). Its
+final netlists and DEFs are byte for byte those of runs r11 and r20, its
+GDS files equal them by KLayout's ``LayoutDiff``, and of sign-off's
+figures only the RTL simulation's run time differs from the release bars'.
+
 Open at release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
-- A full ``make signoff`` of the release commit from a clean checkout.
-  Its stages in a row take about 9 h 35 min (the frozen flow to GDS about
-  3 h 15 min at 8 threads, its sign-off about 30 min, the ECO level's
-  stages about 5 h 20 min at 12 threads, its sign-off about 30 min; the
-  stage logs of runs r11 and r16 to r20). A clean clone of commit 2e4567e
-  ran ``make signoff THREADS=8`` in a cache folder of its own from 18:20
-  to 21:23 and was then stopped in the frozen level's own scripts (after
-  four-state and the chain trace, in the scan flush), so the ECO level's
-  stages did not start. Its frozen stages wrote place, CTS, stitch, route,
-  ECO and final databases, final netlist and DEF byte for byte those of
-  run r11 (the route extraction differs only in its date line; the GDS has
-  the same size and differs in 1,728 bytes, not read further), its router
-  passes left r11's violation counts (23,831 to 0), and its sign-off run
-  gave ``SIGNOFF PASS doorway_txs: 28 passed`` with the record check 18 of
-  18 within the tolerance of runs/signoff.csv (lock not applicable in that
-  folder). Its saved stages resume in a later run.
-- CI time: the landing of commit 6d55c98 took 1,075 s against the
-  20-minute aim; a clean clone of commit 896e049 took 1,201 s beside a
-  3-thread run.
-- The weaknesses listed in run r20's record, section "What is left", and
-  in the verification page's known gaps of the ECO level.
+- CI time: the landings of commits 6d55c98 and def702e took 1,075 s and
+  881 s against the 20-minute aim; a clean clone of commit 896e049 took
+  1,201 s beside a 3-thread run.
+- The weaknesses listed in the records of runs r20 and r21, sections "What
+  is left", and in the verification page's known gaps of the ECO level.
 
 
 Release 1.1

@@ -24,6 +24,7 @@ r17    7103ce2     ECO level, full   +0.005     0.00       +0.004  n/a       0  
 r18    37fc88d     ECO level, full   +0.002     0.00       +0.004  n/a       0      12,495.1        r18_eco_post.rst
 r19    896e049     ECO level, full   +0.003     0.00       +0.004  n/a       0      12,495.1        r19_eco_balance.rst
 r20    989a72e     ECO level, full   +0.002     0.00       +0.004  n/a       0      12,496.1        r20_eco_split.rst
+r21    2e4567e     both, clean       +0.002     0.00       +0.004  n/a       0      12,496.1        r21_clean_build.rst
 =====  ==========  ================  =========  =========  ======  ========  =====  ==============  =============================
 
 Setup figures are at SS with 5% derates and the specified uncertainty, and
@@ -64,6 +65,9 @@ r18's database after the clock balance stage: its figures are the full
 sign-off's (``SIGNOFF OPEN``, clock slew at TT open on 2 pins; every own
 script passes). r20 is its seventh, with the split of leaves that give up
 their new flops in the post-route stage: its figures are the full
-sign-off's (``SIGNOFF PASS``; every own script passes). r01 used
+sign-off's (``SIGNOFF PASS``; every own script passes). r21 is ``make
+signoff`` of release 1.2 (commit 2e4567e) from a clean checkout, both
+levels: its figures are the ECO level's full sign-off's, equal to r20's
+(the frozen level's equal r11's). r01 used
 the working tree just before its commit; r02 used that of its commit without
 the expiry change in the flow state unit.

@@ -27,7 +27,9 @@ database (run r20) is **signed off**: sign-off's verdict on it is
 design's table. Release 1.0 is commit 5664adb, with run r17's ECO database
 (clock slew over on 9 pins); release 1.1 is commit 103611f, with run r19's
 (2 pins over); release 1.2 is commit 2e4567e, with
-run r20's, both levels signed off (release notes: doc/release.rst).
+run r20's, both levels signed off (release notes: doc/release.rst), and
+`make signoff` of that commit from a clean checkout rebuilt both databases
+and passed (run r21).
 
 ### Frozen design
 
@@ -274,14 +276,18 @@ RTL, testbench and model changes are patches in `eco/`, which
   SIGNOFF_OUT=build/signoff-eco THREADS=4`): 13 of 13 sessions passed (SS
   setup +1.98 ps, FF hold +4.37 ps in func, as sign-off gives). Its release
   bars and the frozen level's are in doc/release.rst, release 1.2.
-- Open: a full `make signoff` of the release commit from a clean checkout
-  (about 9 h 35 min of stages in a row). A clean clone of commit 2e4567e
-  ran it at THREADS = 8 for 3 h 3 min and was stopped in the frozen
-  level's own scripts: its frozen databases up to the final one are byte
-  for byte run r11's, and its sign-off run gave `SIGNOFF PASS doorway_txs:
-  28 passed` (record 18 of 18 within tolerance); the ECO level's stages
-  did not start (doc/release.rst, release 1.2). Runs r13 and r14 were
-  stopped in their routers
+- Clean checkout (run r21,
+  [runs/r21_clean_build.rst](runs/r21_clean_build.rst)): a clone of
+  commit 2e4567e (release 1.2) ran `make signoff THREADS=8` to its end in
+  two parts (3 h 2 min, stopped in the frozen level's own scripts, then
+  4 h 38 min on the saved stages): `9 passed, 0 failed`, with `SIGNOFF
+  PASS doorway_txs: 28 passed` and `SIGNOFF PASS doorway_txs_eco: 29
+  passed` (records 18 of 18 within tolerance; `lock` not applicable in the
+  clone's folder) and every own script of both levels passing. Its final
+  netlists and DEFs are byte for byte those of runs r11 and r20, its GDS
+  files equal by KLayout's `LayoutDiff`, and sign-off's figures equal
+  those of the release bars but for the RTL simulation's run time.
+- Runs r13 and r14 were stopped in their routers
   ([runs/r13_eco_overhead.rst](runs/r13_eco_overhead.rst),
   [runs/r14_eco_level.rst](runs/r14_eco_level.rst)).
 
@@ -377,12 +383,14 @@ of commit 896e049 with an empty HOME then passed 11 of 11 steps of
 180 s and the place stage 866 s; the lanes of checks ended after 282 s and
 749 s), while for its first 8 minutes the machine also ran a release-bars
 run of 3 threads; that run's share of the time was not measured. The
-landing of commit 6d55c98 (the same steps) took 1,075 s.
+landings of commits 6d55c98 and def702e (the same steps) took 1,075 s
+and 881 s.
 
 `make signoff` builds every result from a clean checkout to GDS, runs the full
 `signoff run` on it and then the project's own scripts, then builds the ECO
 level from the frozen final database and does the same for it (with the
-unmoved share), and ends with the same kind of line. It takes hours and runs outside CI. `THREADS` sets the thread
+unmoved share), and ends with the same kind of line. It takes hours (7 h 40 min for
+release 1.2 from a clean checkout, run r21) and runs outside CI. `THREADS` sets the thread
 count of every stage of the frozen flow and of the checks, and `ECO_THREADS` (12) that of the ECO level's
 stages; a run repeats exactly only at the same counts.
 
