@@ -6,9 +6,7 @@ an empty ``build`` folder, ran ``make signoff THREADS=8`` (the ECO level's
 stages at ``ECO_THREADS`` = 12, the Makefile's value). It ran in two parts:
 the first was stopped in the frozen level's own scripts, and the second,
 the same command in the same folder, took up the saved stages by their
-content digests and ran to the end. The clone's folder has no lock of the
-limits beside it, so sign-off's ``lock`` check was not applicable there;
-the release bars of release 1.2 compared it.
+content digests and ran to the end.
 
 ==========================  ==============================  ====================================
 part                        time                            what ran
@@ -27,7 +25,7 @@ second                      Dec 27, 21:39 to Dec 28, 02:17  frozen sign-off run 
 The routers' peak memory was 38.7 GB (the ECO level's post-route stage at
 12 threads). The whole build, stopped part included, took 7 h 40 min, less
 than the 9 h 35 min estimated from the stage logs of runs r11 and r16 to
-r20: the ECO stage took 1 h 59 min here, against 2 h 29 min in the ECO
+r20; among the stages, the ECO stage took 1 h 59 min here, against 2 h 29 min in the ECO
 level's build folder, and the post-route stage 1 h 24 min against
 1 h 29 min.
 
@@ -70,11 +68,12 @@ tolerance of runs/signoff.csv.
 Against the databases of runs r11 and r20
 -----------------------------------------
 
-Each file of the clone was compared with the one in the build folders that
-made runs r11 (frozen) and r20 (ECO), by ``cmp``; the GDS files also by
+The files below were compared with those in the build folders that made
+runs r11 (frozen) and r20 (ECO), by ``cmp``; the GDS files also by
 KLayout's ``LayoutDiff`` (which gives unequal for the frozen GDS against
-the ECO GDS), and the databases that differed by bytes also through a
-DEF written from each by OpenROAD and compared by ``diff``:
+the ECO GDS), and the ECO level's ``route.odb`` and ``eco.odb``, which
+differed by bytes, also through a DEF written from each by OpenROAD and
+compared by ``diff``:
 
 =====================================  =============================================================
 file                                   result
@@ -97,7 +96,10 @@ ECO ``post`` checks report             the same (48 cells added, 140 nets routed
                                        router violations)
 ECO ``final.v``, ``final.def``         byte for byte the same
 ECO ``final.odb``                      same size, bytes differ (``final.def`` above is the same)
-every extraction (``.spef``)           differs only in its ``*DATE`` line
+seven extractions (``.spef``): the     each differs only in its ``*DATE`` line
+frozen route and ECO stages', the ECO
+level's route, ECO, post, balance and
+final
 ECO ``final.gds``                      same size, 1,792 bytes differ; ``LayoutDiff``: equal
 both layout pictures                   byte for byte those of runs r11 and r20
                                        (``runs/r21_final.png`` is the ECO level's)
