@@ -105,10 +105,13 @@ the enqueue port, depending on the slot phase.
 Register port
 -------------
 
-The register port has one access in flight at a time. A write needs both its
-address and its data, and takes them in the same cycle (``s_axi_awready`` and
-``s_axi_wready`` rise together). A write is offered when both its address and its data are valid, and a
-write and a read that are offered together are served write first. Address bits 1:0 are ignored.
+The port holds one access at a time, from the ``axi_clk`` edge at which it
+chooses it to its response handshake. It chooses at an edge at which it
+holds none and finds an access offered, the write when a write and a read
+are both offered, and raises that access's ready for the next cycle. A write
+is offered when both its address and its data are valid, and takes them in
+the same cycle (``s_axi_awready`` and ``s_axi_wready`` rise together).
+Address bits 1:0 are ignored.
 
 ===========  ==================  ======  ========  =========================================
 address      name                access  reset     contents
@@ -126,8 +129,9 @@ address      name                access  reset     contents
 ===========  ==================  ======  ========  =========================================
 
 Other addresses below 0x100 are reserved: they read as zero, ignore writes
-and answer OKAY. The response is SLVERR, with no effect and read data zero,
-for:
+and answer OKAY. A write to an RO register, or to ``OVERHEAD`` on the frozen
+database, has no effect and is answered OKAY. The response is SLVERR, with no
+effect and read data zero, for:
 
 - an address at or above 0x200;
 - a ``WEIGHT`` register of a flow at or above ``FLOWS``;
@@ -141,17 +145,24 @@ Flop registers take the bytes whose strobe is set. ``WEIGHT`` bits 31:21 and
 ``OVERHEAD`` bits 31:6 are ignored on writes and read as zero. Reserved fields
 read as zero.
 
+Every access that reaches the core, out of its reset and sweep, is taken by
+the core in the cycle from ``E + 2`` to ``E + 3``, where ``E`` is the ``clk``
+edge that takes its address (and data). A read returns the value held in
+that cycle, a write takes effect at its end, and the response rises at
+``E + 4``. A ``WEIGHT`` access that the list above does not refuse is
+answered at ``E + 6`` when the weight memory is free, and later by its wait
+(specification, section "Weight memory arbitration").
+
 On the ECO database with 48 flows, ``ID`` reads 0x54580230. A core reset sets
 ``OVERHEAD`` to 20 with the other registers, and a reset of the register port
 alone keeps its value. A write to ``OVERHEAD`` is refused while a descriptor
 is held, by the rule of the specification (section "Per-packet overhead
-(ECO)"). The table below gives the outcome at the ports in ``clk`` edges,
-counted from ``E``, the edge at which the write's address and data are taken.
-The core judges the write in the cycle from ``E + 2`` to ``E + 3``, and
-``s_axi_bvalid`` rises at ``E + 4``. The one exception is the first access
-after a reset of the register port that left a forwarded ``WEIGHT`` access
-in the core, which waits until that access is done. For such a write ``E``
-stands for the edge two before the cycle in which the core takes it, and
+(ECO)"). The table below gives the outcome at the ports in ``clk`` edges
+counted from ``E``, and the core judges the write in the cycle ``W`` from
+``E + 2`` to ``E + 3``. The one exception is the first access after a
+reset of the register port that left a forwarded ``WEIGHT`` access in the
+core, which waits until that access is done. For such a write ``E`` stands
+for the edge two before the cycle in which the core takes it, and
 ``s_axi_bvalid`` rises at the first ``axi_clk`` edge after that cycle ends.
 
 Outcomes where requests meet
@@ -213,7 +224,7 @@ Outcomes where requests meet
 |                                              | A WEIGHT access that was forwarded still completes in the  |
 |                                              | core, and the next access waits until it has               |
 +----------------------------------------------+------------------------------------------------------------+
-| first access after either reset ends         | served normally (after the sweep, for the core reset)      |
+| first access after either reset ends         | served normally, from the edge given under Resets          |
 +----------------------------------------------+------------------------------------------------------------+
 
 Resets
@@ -227,10 +238,15 @@ Both resets are asynchronous at the pins and active low.
   and starts a 64-cycle sweep that clears the flow state memory
   and writes every weight to 64.0 (0x100000). ``enq_ready`` stays low until
   the sweep ends; the first cycle with ``enq_ready`` high is a B cycle of the
-  slot (see the specification).
+  slot (see the specification). The sweep ends at the 66th ``clk`` edge
+  after the first edge that finds ``rst_n`` high, where ``enq_ready`` rises
+  and ``STATUS`` bit 0 is set. An access whose address is taken at the edge
+  before that one, or later, is served normally.
 - ``axi_rst_n`` must be held low for at least 4 ``axi_clk`` cycles. It clears
   the register port and the transfer of the access in flight. The core keeps
-  its configuration and its traffic.
+  its configuration and its traffic. After its release the port takes an
+  address from the fourth ``axi_clk`` edge after the first ``axi_clk`` edge
+  that finds ``axi_rst_n`` high.
 - Either pin may be asserted at any time and in any order. The port handshake
   outputs of a domain (``enq_ready`` and ``deq_valid`` for ``rst_n``;
   ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``,
@@ -240,8 +256,8 @@ Edges of ``clk`` are counted from edge 0, the first rising edge of ``clk`` at
 which ``rst_n`` is low. The core reset acts at edge 2. A response that rises
 at an ``axi_clk`` edge up to and including edge 2 is the core's own answer.
 From the first ``axi_clk`` edge after edge 2 (edge 3 or edge 4, by the phase
-of the two clocks) until the sweep ends, the register port answers every
-access itself with SLVERR and read data zero. An access whose address was
-taken before that edge and that has no response yet gets ``s_axi_bvalid`` or
+of the two clocks) until the edge before the sweep ends, the register port
+answers every access itself with SLVERR and read data zero. An access whose
+address was taken before that edge and that has no response yet gets ``s_axi_bvalid`` or
 ``s_axi_rvalid`` at that edge. An access whose address is taken at that edge
 or later gets it at the next ``axi_clk`` edge.

@@ -198,7 +198,9 @@ that was transferred before that cycle; this A cycle is its ``e0``. A taken
 descriptor is checked in ``e0``, in this order: flow at or above ``FLOWS``
 (discarded, range), flow disabled (discarded, disabled), flow count equal to
 64 (discarded, full). Otherwise it is accepted with ordinal ``k`` equal to
-the flow's count, and the count rises by one at the end of ``e0``.
+the flow's count, and the count rises by one at the end of ``e0``. A
+discarded descriptor is counted in ``DISCARD_COUNT`` and flagged at the end
+of its ``e1``, as ``ENQ_COUNT`` counts an accepted one.
 
 ==========  ======  =====================================================================
 stage       cycle   work
@@ -237,8 +239,9 @@ n.A         A       Smin, Vsel, eligibility and the pick, if the output buffer h
 n.B         B       V update, output buffer load, removal from both lists, count - 1,
                     F_last and epoch, successor from L1 into the bypass (L2 moves to L1),
                     or, with L1 empty, the flow leaves the lists. Flow state read (head)
-n+1.A       A       refill when the count was 4 or more before the pick: bank read at the
-                    head slot and weight read. Head + 1 and F_last written back
+n+1.A       A       refill when the count in ``n.B``, before its decrement, is 4 or more (it
+                    includes a descriptor accepted in ``n.A``): bank read at the head slot
+                    and weight read. Head + 1 and F_last written back
 n+1.B       B       bank word, weight and wire length (bank length plus overhead) captured
 n+2.A       A       multiply, and the refill lands at the end of the cycle
 ==========  ======  =====================================================================
