@@ -158,12 +158,12 @@ On the ECO database with 48 flows, ``ID`` reads 0x54580230. A core reset sets
 alone keeps its value. A write to ``OVERHEAD`` is refused while a descriptor
 is held, by the rule of the specification (section "Per-packet overhead
 (ECO)"). The table below gives the outcome at the ports in ``clk`` edges
-counted from ``E``, and the core judges the write in the cycle ``W`` from
-``E + 2`` to ``E + 3``. The one exception is the first access after a
-reset of the register port that left a forwarded ``WEIGHT`` access in the
-core, which waits until that access is done. For such a write ``E`` stands
-for the edge two before the cycle in which the core takes it, and
-``s_axi_bvalid`` rises at the first ``axi_clk`` edge after that cycle ends.
+counted from ``E``, and the core judges the write in that cycle, ``W``. The
+one exception is the first access after a reset of the register port that left
+a forwarded ``WEIGHT`` access in the core, which waits until that access is
+done. For such a write ``E`` stands for the edge two before the cycle in which
+the core takes it, and ``s_axi_bvalid`` rises at the first ``axi_clk`` edge
+after that cycle ends.
 
 Outcomes where requests meet
 ----------------------------
@@ -258,6 +258,6 @@ at an ``axi_clk`` edge up to and including edge 2 is the core's own answer.
 From the first ``axi_clk`` edge after edge 2 (edge 3 or edge 4, by the phase
 of the two clocks) until the edge before the sweep ends, the register port
 answers every access itself with SLVERR and read data zero. An access whose
-address was taken before that edge and that has no response yet gets ``s_axi_bvalid`` or
-``s_axi_rvalid`` at that edge. An access whose address is taken at that edge
-or later gets it at the next ``axi_clk`` edge.
+address was taken before that edge and that has no response yet gets
+``s_axi_bvalid`` or ``s_axi_rvalid`` at that edge. An access whose address is
+taken at that edge or later gets it at the next ``axi_clk`` edge.
