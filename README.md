@@ -29,7 +29,11 @@ design's table. Release 1.0 is commit 5664adb, with run r17's ECO database
 (2 pins over); release 1.2 is commit 2e4567e, with
 run r20's, both levels signed off (release notes: doc/release.rst), and
 `make signoff` of that commit from a clean checkout rebuilt both databases
-and passed (run r21).
+and passed (run r21). The locked limits of a compact derivative
+(`signoff/doorway_txs_compact.limits.toml`: the frozen level's limits with
+a die area of at most 30,159 um2 in place of the frozen outline) are in the
+repository so that the lock check compares them; no level is built against
+them yet.
 
 ### Frozen design
 
