@@ -148,10 +148,14 @@ read as zero.
 Every access that reaches the core, out of its reset and sweep, is taken by
 the core in the cycle from ``E + 2`` to ``E + 3``, where ``E`` is the ``clk``
 edge that takes its address (and data). A read returns the value held in
-that cycle, a write takes effect at its end, and the response rises at
-``E + 4``. A ``WEIGHT`` access that the list above does not refuse is
-answered at ``E + 6`` when the weight memory is free, and later by its wait
-(specification, section "Weight memory arbitration").
+that cycle, a write to a flop register takes effect at its end, and the
+response rises at ``E + 4``. A ``WEIGHT`` access that the list above does not
+refuse uses the weight memory in the first cycle that starts at ``E + 3`` or
+later in which no descriptor reads it (specification, section "Weight memory
+arbitration"), and a ``WEIGHT`` write takes effect at the end of that cycle.
+Its response rises at the first ``axi_clk`` edge at least one ``clk`` edge
+(write) or two (read) after that cycle ends, which is ``E + 6`` when that
+cycle is the one from ``E + 3`` to ``E + 4``.
 
 On the ECO database with 48 flows, ``ID`` reads 0x54580230. A core reset sets
 ``OVERHEAD`` to 20 with the other registers, and a reset of the register port
@@ -181,9 +185,8 @@ Outcomes where requests meet
 | weight write against a weight read of the    | the weight memory serves one access a cycle, and the       |
 | same flow                                    | register port only takes cycles that no descriptor needs;  |
 |                                              | a descriptor uses the weight that the memory holds in the  |
-|                                              | cycle of its read. The order between a write and reads of  |
-|                                              | other descriptors is free, but every descriptor taken      |
-|                                              | after the write response has been sent uses the new weight |
+|                                              | cycle of its read. The write's cycle is given under        |
+|                                              | Register port                                              |
 +----------------------------------------------+------------------------------------------------------------+
 | ENQ_COUNT, DEQ_COUNT or DISCARD_COUNT read   | the read returns the value before the increment            |
 | in the cycle of an increment                 |                                                            |
@@ -192,7 +195,7 @@ Outcomes where requests meet
 | the same flag                                |                                                            |
 +----------------------------------------------+------------------------------------------------------------+
 | enable write against a descriptor of that    | the descriptor is judged by the enable as it stands in its |
-| flow                                         | acceptance cycle; the order is free                        |
+| flow                                         | acceptance cycle                                           |
 +----------------------------------------------+------------------------------------------------------------+
 | OVERHEAD write while a descriptor is held,   | SLVERR, no effect. This is certain when a descriptor that  |
 | on the ECO database                          | was taken and not discarded at edge E - 1 or earlier is    |
