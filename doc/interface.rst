@@ -165,9 +165,9 @@ is held, by the rule of the specification (section "Per-packet overhead
 counted from ``E``, and the core judges the write in the cycle from ``E + 2``
 to ``E + 3``. The one exception is the first access after a reset of the
 register port that left a forwarded ``WEIGHT`` access in the core, which waits
-until that access is done. For such a write ``E`` stands for the edge two before the cycle in which
-the core takes it, and ``s_axi_bvalid`` rises at the first ``axi_clk`` edge
-after that cycle ends.
+until that access is done. For such a write ``E`` stands for the edge two
+before the cycle in which the core takes it, and ``s_axi_bvalid`` rises at the
+first ``axi_clk`` edge after that cycle ends.
 
 Outcomes where requests meet
 ----------------------------
